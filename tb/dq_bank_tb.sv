@@ -937,11 +937,40 @@ module dq_bank_tb;
     reset_noise(1'b0);
   endtask
 
+  // A CTRL write started in the first pclk cycle after presetn waits for the
+  // APB reset synchronizer and then for the CTRL resend. rst_n falls in each
+  // pclk cycle of that wait in turn.
+  task automatic access_behind_resend();
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic        error;
+    bit          completed;
+    note("rst_n against an access behind the CTRL resend");
+    for (int offset = 0; offset < 18; offset++) begin
+      apb_reset(RESET_MIN_NS);
+      fork
+        u_apb.access(1'b1, ADDR_CTRL, 32'h0000_0106, data, error, completed);
+        begin
+          pstep(offset);
+          core_reset(RESET_MIN_NS);
+        end
+      join
+      if (!completed) begin
+        fail($sformatf("CTRL write behind the resend lost, rst_n at pclk cycle %0d", offset));
+      end
+
+      expected = error ? CTRL_RESET : 32'h0000_0106;
+      expect_read(ADDR_CTRL, expected, $sformatf("CTRL write behind the resend, rst_n at pclk cycle %0d", offset));
+      recover($sformatf("rst_n behind the resend at pclk cycle %0d", offset));
+    end
+  endtask
+
   task automatic test_resets();
     core_reset_offsets();
     apb_reset_alone();
     access_during_resets();
     minimum_resets();
+    access_behind_resend();
   endtask
 
   // ==========================================================================
