@@ -25,8 +25,8 @@ CI_JOBS    ?= 8
 ci: test-model xcheck ci-function ci-flow ci-early
 
 ci-function:
-	signoff run signoff/dq_bank.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci-bank-function
-	signoff run signoff/dq_cluster.toml --only lock,design,bench -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci-cluster-function
+	signoff run signoff/dq_bank.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci-bank-function
+	signoff run signoff/dq_cluster.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci-cluster-function
 
 ci-flow: cluster-place cluster-check
 
