@@ -27,7 +27,7 @@ def fail(message):
 # ----------------------------------------------------------------------------
 # A copy of the netlist with one chain broken, for seeing the check fail.
 # swap exchanges the SI nets of two flops of one chain, which leaves a loop
-# of flops that reaches no port. enable ties one flop's SE low, which the
+# of 11 flops that reaches no port and an odd, inverting rest of the chain. enable ties one flop's SE low, which the
 # trace cannot see and only the shift shows.
 def instance_statement(text, name):
     written = name + " " if name.startswith("\\") else name
@@ -46,7 +46,7 @@ def pin_text(statement, pin):
 
 def corrupt(text, fault, chain_flops):
     own = [flop for flop in chain_flops if "/" not in flop]
-    if len(own) < 21:
+    if len(own) < 22:
         raise netlist.NetlistError("no chain with enough flops of its own for a fault")
     if fault == "enable":
         start, end = instance_statement(text, own[10])
@@ -57,7 +57,7 @@ def corrupt(text, fault, chain_flops):
         return text[:start] + statement + text[end:]
 
     first = instance_statement(text, own[10])
-    second = instance_statement(text, own[20])
+    second = instance_statement(text, own[21])
     first_net = pin_text(text[first[0]:first[1]], "SI").group(1)
     second_net = pin_text(text[second[0]:second[1]], "SI").group(1)
     edits = sorted([(first, second_net), (second, first_net)], reverse=True)
@@ -65,7 +65,7 @@ def corrupt(text, fault, chain_flops):
         statement = text[start:end]
         match = pin_text(statement, "SI")
         text = text[:start] + statement[:match.start(1)] + net + statement[match.end(1):] + text[end:]
-    print(f"fault: SI of {own[10]} and {own[20]} swapped")
+    print(f"fault: SI of {own[10]} and {own[21]} swapped")
     return text
 
 
@@ -183,8 +183,8 @@ def simulate(binary, out, patterns):
 
 # Bit t of a sequence is cycle t. The simulated length is the smallest
 # delay d with out[t] = in[t - d] ^ q for every t >= d, compared over at
-# least a quarter of the run, so that a chain that drops or repeats a bit
-# matches no delay.
+# least the margin of random bits past the longest chain, so that a chain
+# that drops or repeats a bit matches no delay.
 def bit_sequence(lines, bit):
     value = 0
     for cycle, line in enumerate(lines):
@@ -195,8 +195,8 @@ def bit_sequence(lines, bit):
     return value
 
 
-def measured_length(pattern, record, cycles):
-    for delay in range(0, cycles - cycles // 4):
+def measured_length(pattern, record, cycles, compared):
+    for delay in range(0, cycles - compared + 1):
         width = cycles - delay
         mask = (1 << width) - 1
         difference = ((record >> delay) ^ pattern) & mask
@@ -226,6 +226,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--fault", choices=["swap", "enable"])
     arguments = parser.parse_args()
+
+    if arguments.margin < 64:
+        fail("a margin under 64 cycles cannot tell one delay from another")
 
     started = time.time()
     out = Path(arguments.out).resolve()
@@ -283,7 +286,9 @@ def main():
     for chain in chains:
         pattern = bit_sequence(patterns, chain["index"])
         record = bit_sequence(records, chain["index"])
-        length, inverted = (None, None) if record is None else measured_length(pattern, record, cycles)
+        length, inverted = None, None
+        if record is not None:
+            length, inverted = measured_length(pattern, record, cycles, arguments.margin)
         traced = len(chain["flops"])
         if chain["error"]:
             result = f"FAIL {chain['error']}"
