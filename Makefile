@@ -30,9 +30,32 @@ ci-function:
 
 ci-flow: cluster-place cluster-check
 
-ci-early: cluster-place cluster-views bank-synth
+ci-early: cluster-place cluster-early-views
+	$(MAKE) bank-synth CLUSTER_VIEWS=$(abspath $(BUILD)/dq_cluster/early_views)
 	signoff run signoff/dq_cluster.toml --early $(BUILD)/dq_cluster/6_place.odb -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci-cluster-early
 	signoff run signoff/dq_bank.toml --early $(BUILD)/dq_bank/1_synth.v -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci-bank-early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels are built to GDS and signed off, the partition first, since
+# the top's levels check reads the partition's run. The project's own checks
+# follow on the final netlists and databases. make -k signoff runs every
+# step even when an earlier one fails.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-cluster signoff-bank signoff-scripts
+signoff: signoff-cluster signoff-bank signoff-scripts
+
+signoff-cluster: cluster-gds cluster-views
+	signoff run signoff/dq_cluster.toml -j $(SIGNOFF_JOBS)
+
+signoff-bank: bank-gds | signoff-cluster
+	signoff run signoff/dq_bank.toml -j $(SIGNOFF_JOBS)
+
+signoff-scripts: | signoff-bank
+	$(MAKE) scan-sim CLUSTER_SCAN_ODB=$(BUILD)/dq_cluster/final.odb BANK_SCAN_ODB=$(BUILD)/dq_bank/full/final.odb
+	$(MAKE) flat-timing targets
 
 # ----------------------------------------------------------------------------
 # Layout pictures
@@ -60,3 +83,11 @@ COMMA := ,
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------------
+# Supply bump feed points
+# ----------------------------------------------------------------------------
+# Prints the [power] table of the top's sign-off configuration.
+.PHONY: bump-sources
+bump-sources: $(BUILD)/dq_bank/full/5_pdn.odb
+	BUMP_ODB=$< openroad -no_init -exit scripts/bump_sources.tcl | sed -n '/^\[power\]/,$$p'

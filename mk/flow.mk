@@ -4,6 +4,7 @@
 
 include flow/common/orfs.mk
 
+PYTHON_EXE ?= python3
 OPENROAD_RUN = openroad -no_init -exit -threads $(FLOW_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -38,6 +39,7 @@ CLUSTER_VT        ?= LVT RVT SLVT
 CLUSTER_PARAMS    ?=
 CLUSTER_SDC       =  constraints/dq_cluster_func.sdc
 CLUSTER_SHIFT_SDC =  constraints/dq_cluster_shift.sdc
+CLUSTER_VIEW_CORNERS = slow typical fast
 CLUSTER_ORFS      =  $(CLUSTER_DIR)/orfs
 CLUSTER_SYNTH     =  $(CLUSTER_ORFS)/results/asap7/dq_cluster/base
 CLUSTER_STAMPS    =  $(CLUSTER_DIR)/stamps
@@ -63,7 +65,8 @@ define cluster_stage
 endef
 
 .PHONY: cluster-synth cluster-floorplan cluster-pins cluster-scan cluster-pdn cluster-gpl \
-        cluster-place cluster-views cluster-check
+        cluster-place cluster-tree cluster-cts cluster-grt cluster-route cluster-final \
+        cluster-gds cluster-views cluster-early-views cluster-check
 
 cluster-synth:     $(CLUSTER_DIR)/1_synth.v
 cluster-floorplan: $(CLUSTER_DIR)/2_floorplan.odb
@@ -72,10 +75,14 @@ cluster-scan:      $(CLUSTER_DIR)/4_scan.odb
 cluster-pdn:       $(CLUSTER_DIR)/5_pdn.odb
 cluster-gpl:       $(CLUSTER_DIR)/6_1_global.odb
 cluster-place:     $(CLUSTER_DIR)/6_place.odb
+cluster-tree:      $(CLUSTER_DIR)/7_1_tree.odb
+cluster-cts:       $(CLUSTER_DIR)/7_cts.odb
+cluster-grt:       $(CLUSTER_DIR)/8_1_grt.odb
+cluster-route:     $(CLUSTER_DIR)/8_route.odb
+cluster-final:     $(CLUSTER_DIR)/final.odb
+cluster-gds:       $(CLUSTER_DIR)/final.gds
 cluster-views:     $(CLUSTER_DIR)/views/dq_cluster.lef \
-                   $(CLUSTER_DIR)/views/dq_cluster_slow.lib \
-                   $(CLUSTER_DIR)/views/dq_cluster_typical.lib \
-                   $(CLUSTER_DIR)/views/dq_cluster_fast.lib
+                   $(addprefix $(CLUSTER_DIR)/views/dq_cluster_,$(addsuffix .lib,$(CLUSTER_VIEW_CORNERS)))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -138,18 +145,96 @@ $(CLUSTER_DIR)/6_place.odb: $(CLUSTER_DIR)/6_1_global.odb $(CLUSTER_STAMPS)/6_pl
 	$(call cluster_stage,place,6_place)
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+$(CLUSTER_STAMPS)/7_1_tree: FORCE
+	$(call stamp,flow/dq_cluster/tree.tcl flow/common/tree.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
+
+$(CLUSTER_DIR)/7_1_tree.odb: $(CLUSTER_DIR)/6_place.odb $(CLUSTER_STAMPS)/7_1_tree
+	$(call cluster_stage,tree,7_1_tree)
+
+$(CLUSTER_STAMPS)/7_cts: FORCE
+	$(call stamp,flow/dq_cluster/cts.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
+
+$(CLUSTER_DIR)/7_cts.odb: $(CLUSTER_DIR)/7_1_tree.odb $(CLUSTER_STAMPS)/7_cts
+	$(call cluster_stage,cts,7_cts)
+
+$(CLUSTER_STAMPS)/8_1_grt: FORCE
+	$(call stamp,flow/dq_cluster/grt.tcl flow/common/route.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
+
+$(CLUSTER_DIR)/8_1_grt.odb: $(CLUSTER_DIR)/7_cts.odb $(CLUSTER_STAMPS)/8_1_grt
+	$(call cluster_stage,grt,8_1_grt)
+
+$(CLUSTER_STAMPS)/8_route: FORCE
+	$(call stamp,flow/dq_cluster/route.tcl flow/common/route.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
+
+$(CLUSTER_DIR)/8_route.odb: $(CLUSTER_DIR)/8_1_grt.odb $(CLUSTER_STAMPS)/8_route
+	$(call cluster_stage,route,8_route)
+
+$(CLUSTER_STAMPS)/9_final: FORCE
+	$(call stamp,flow/dq_cluster/final.tcl flow/common/route.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
+
+$(CLUSTER_DIR)/final.odb: $(CLUSTER_DIR)/8_route.odb $(CLUSTER_STAMPS)/9_final
+	$(call cluster_stage,final,9_final)
+
+$(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.spef: $(CLUSTER_DIR)/final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+PLATFORM_DIR_ASAP7 = $(FLOW_HOME)/platforms/asap7
+ASAP7_TECH_LEF     = $(PLATFORM_DIR_ASAP7)/lef/asap7_tech_1x_201209.lef
+ASAP7_CELL_LEFS    = $(foreach vt,L R SL,$(PLATFORM_DIR_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ASAP7_CELL_GDS     = $(foreach vt,L R SL,$(PLATFORM_DIR_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# stream_gds: DEF, top cell, further LEF files, further GDS files. The
+# fakeregfile macros have no layout, so their cells stay empty.
+define stream_gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR_ASAP7)/KLayout/asap7.lyt \
+	  --output $(dir $(1))klayout.lyt \
+	  --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(3) \
+	  --reference-dir $(dir $(1))
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+	  -rd design_name=$(2) \
+	  -rd in_def=$(1) \
+	  -rd in_files="$(ASAP7_CELL_GDS) $(4)" \
+	  -rd seal_file= \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(dir $(1))klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(dir $(1))logs/gds.log 2>&1 \
+	  || (tail -20 $(dir $(1))logs/gds.log; rm -f $@; exit 1)
+	grep -E 'ERROR|missing' $(dir $(1))logs/gds.log | head -5; test -s $@
+endef
+
+$(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/final.def
+	$(call stream_gds,$(abspath $<),dq_cluster,$(PLATFORM_DIR_ASAP7)/lef/fakeregfile_64x64.lef,)
+
+# ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
 # Each corner's view is written in a session of its own, since with both
-# corners loaded the fast view takes the slow clock-to-output.
-$(CLUSTER_STAMPS)/7_views_slow $(CLUSTER_STAMPS)/7_views_typical $(CLUSTER_STAMPS)/7_views_fast: $(CLUSTER_STAMPS)/7_views_%: FORCE
+# corners loaded the fast view takes the slow clock-to-output. The early
+# views come from the placed database and let the top start, and CI, before
+# the partition is routed.
+$(addprefix $(CLUSTER_STAMPS)/10_views_,$(CLUSTER_VIEW_CORNERS)): $(CLUSTER_STAMPS)/10_views_%: FORCE
 	$(call stamp,flow/dq_cluster/views.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV) FLOW_CORNER=$*)
 
-$(CLUSTER_DIR)/views/dq_cluster_%.lib: $(CLUSTER_DIR)/6_place.odb $(CLUSTER_STAMPS)/7_views_%
+$(CLUSTER_DIR)/views/dq_cluster_%.lib: $(CLUSTER_DIR)/final.odb $(CLUSTER_STAMPS)/10_views_%
 	mkdir -p $(CLUSTER_DIR)/views
-	$(call cluster_stage,views,7_views_$*,FLOW_CORNER=$*)
+	$(call cluster_stage,views,10_views_$*,FLOW_CORNER=$* FLOW_VIEW_SOURCE=final FLOW_VIEW_DIR=$(CLUSTER_DIR)/views)
 
 $(CLUSTER_DIR)/views/dq_cluster.lef: $(CLUSTER_DIR)/views/dq_cluster_slow.lib
+
+$(CLUSTER_DIR)/early_views/dq_cluster_%.lib: $(CLUSTER_DIR)/6_place.odb $(CLUSTER_STAMPS)/10_views_%
+	mkdir -p $(CLUSTER_DIR)/early_views
+	$(call cluster_stage,views,10_early_views_$*,FLOW_CORNER=$* FLOW_VIEW_SOURCE=6_place FLOW_VIEW_DIR=$(CLUSTER_DIR)/early_views)
+
+$(CLUSTER_DIR)/early_views/dq_cluster.lef: $(CLUSTER_DIR)/early_views/dq_cluster_slow.lib
+
+cluster-early-views: $(CLUSTER_DIR)/early_views/dq_cluster.lef \
+                     $(addprefix $(CLUSTER_DIR)/early_views/dq_cluster_,$(addsuffix .lib,$(CLUSTER_VIEW_CORNERS)))
 
 # ----------------------------------------------------------------------------
 # Floorplan check

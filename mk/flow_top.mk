@@ -46,15 +46,20 @@ BANK_RTL       = rtl/dq_sync.sv rtl/dq_reset_sync.sv rtl/dq_clock_gate.sv rtl/dq
 BANK_VIEWS     = $(CLUSTER_VIEWS)/dq_cluster.lef $(CLUSTER_VIEWS)/dq_cluster_slow.lib \
                  $(CLUSTER_VIEWS)/dq_cluster_fast.lib
 BANK_SCRIPTS   = flow/dq_bank/setup.tcl flow/dq_bank/flow.sdc constraints/dq_bank_func.sdc
+BANK_LATE      = flow/dq_bank/open.tcl flow/dq_bank/settings.tcl flow/common/stage.tcl $(BANK_SCRIPTS)
 
-.PHONY: bank-synth bank-floorplan bank-pins bank-scan bank-pdn bank-place bank-check clean-bank
+.PHONY: bank-synth bank-floorplan bank-pins bank-scan bank-pdn bank-place bank-tree bank-cts bank-grt \
+        bank-route bank-final bank-gds bank-check clean-bank
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 bank-synth: $(BANK_DIR)/1_synth.v
 
-$(BANK_DIR)/1_synth.v: $(BANK_RTL) $(BANK_VIEWS) flow/dq_bank/config.mk constraints/dq_bank_func.sdc
+# The partition is a black box to synthesis and to the floorplan, whose
+# ports and size do not move when its views are written again. The views are
+# read for timing from the clock tree on, so that stage depends on them.
+$(BANK_DIR)/1_synth.v: $(BANK_RTL) flow/dq_bank/config.mk constraints/dq_bank_func.sdc | $(BANK_VIEWS)
 	mkdir -p $(BANK_ORFS) $(BANK_DIR)/reports
 	$(BANK_ORFS_MAKE) BANK_VERILOG="$(abspath $(BANK_RTL))" clean_synth synth \
 	  > $(BANK_DIR)/1_synth.log 2>&1 || (tail -40 $(BANK_DIR)/1_synth.log; exit 1)
@@ -85,6 +90,36 @@ $(BANK_STAGES)/5_pdn.odb: $(BANK_STAGES)/4_scan.odb flow/dq_bank/pdn.tcl
 
 $(BANK_STAGES)/6_place.odb: $(BANK_STAGES)/5_pdn.odb flow/dq_bank/place.tcl flow/common/scan.tcl
 	$(call bank_run,flow/dq_bank/place.tcl,6_place)
+
+# ----------------------------------------------------------------------------
+# Clock trees and routing
+# ----------------------------------------------------------------------------
+bank-tree:      $(BANK_STAGES)/7_1_tree.odb
+bank-cts:       $(BANK_STAGES)/7_cts.odb
+bank-grt:       $(BANK_STAGES)/8_1_grt.odb
+bank-route:     $(BANK_STAGES)/8_route.odb
+bank-final:     $(BANK_STAGES)/final.odb
+bank-gds:       $(BANK_STAGES)/final.gds
+
+$(BANK_STAGES)/7_1_tree.odb: $(BANK_STAGES)/6_place.odb flow/dq_bank/tree.tcl flow/common/tree.tcl $(BANK_LATE) $(BANK_VIEWS)
+	$(call bank_run,flow/dq_bank/tree.tcl,7_1_tree)
+
+$(BANK_STAGES)/7_cts.odb: $(BANK_STAGES)/7_1_tree.odb flow/dq_bank/cts.tcl $(BANK_LATE)
+	$(call bank_run,flow/dq_bank/cts.tcl,7_cts)
+
+$(BANK_STAGES)/8_1_grt.odb: $(BANK_STAGES)/7_cts.odb flow/dq_bank/grt.tcl flow/common/route.tcl $(BANK_LATE)
+	$(call bank_run,flow/dq_bank/grt.tcl,8_1_grt)
+
+$(BANK_STAGES)/8_route.odb: $(BANK_STAGES)/8_1_grt.odb flow/dq_bank/route.tcl flow/common/route.tcl $(BANK_LATE)
+	$(call bank_run,flow/dq_bank/route.tcl,8_route)
+
+$(BANK_STAGES)/final.odb: $(BANK_STAGES)/8_route.odb flow/dq_bank/final.tcl flow/common/route.tcl $(BANK_LATE)
+	$(call bank_run,flow/dq_bank/final.tcl,9_final)
+
+$(BANK_STAGES)/final.def: $(BANK_STAGES)/final.odb
+
+$(BANK_STAGES)/final.gds: $(BANK_STAGES)/final.def $(BUILD)/dq_cluster/final.gds
+	$(call stream_gds,$(abspath $<),dq_bank,$(PLATFORM_DIR_ASAP7)/lef/fakeregfile_128x64.lef $(CLUSTER_VIEWS)/dq_cluster.lef,$(abspath $(BUILD)/dq_cluster/final.gds))
 
 # ----------------------------------------------------------------------------
 # Floorplan check

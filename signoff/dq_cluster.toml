@@ -93,3 +93,14 @@ load_ff   = 10
 [[timing.port]]
 name      = "clk"
 driver    = "BUFx2_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The flow swaps every flop for a scan flop and stitches the chains by
+# location. The RTL declares the scan ports and ties scan_out low.
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis"

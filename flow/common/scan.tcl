@@ -71,6 +71,8 @@ proc order_by_location {flops column_width} {
 
 # A scan_out port that the RTL tied low is moved to a net of its own, and the
 # tie cell goes once nothing else hangs on it.
+# The constant that the RTL put on the port is removed with whatever drove
+# it: a tie cell, and any port buffer between the tie and the pin.
 proc free_output_net {port net_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -78,20 +80,28 @@ proc free_output_net {port net_name} {
   set new_net [odb::dbNet_create $block $net_name]
   $bterm connect $new_net
 
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    set ties {}
-    set others 0
+  while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set drivers {}
+    set loads 0
     foreach iterm [$old_net getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        lappend ties [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
       } else {
-        incr others
+        incr loads
       }
     }
-    if {$others == 0} {
-      odb::dbNet_destroy $old_net
-      foreach tie $ties { odb::dbInst_destroy $tie }
+    if {$loads > 0 || [llength $drivers] != 1} break
+
+    set driver [lindex $drivers 0]
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} break
+    set input_net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
     }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $input_net
   }
   return $new_net
 }

@@ -4,16 +4,30 @@
 
 source flow/common/stage.tcl
 
-set corner $::env(FLOW_CORNER)
+set corner      $::env(FLOW_CORNER)
+set source_name $::env(FLOW_VIEW_SOURCE)
+set view_dir    $::env(FLOW_VIEW_DIR)
 
-read_db $stage_dir/6_place.odb
+read_db $stage_dir/$source_name.odb
 read_timing_views [list $corner]
 apply_cell_restrictions
 set_wire_parasitics
 
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The final views take the routed partition's extracted wires and its built
+# tree. The early views, which only let the top start, are estimated from
+# placement with an ideal clock.
 set ::timing_model_view 1
-read_constraints $::env(FLOW_SDC)
-estimate_parasitics -placement
+if {$source_name eq "final"} {
+  set ::clock_tree_built 1
+  read_constraints $::env(FLOW_SDC)
+  read_spef $stage_dir/final.spef
+} else {
+  read_constraints $::env(FLOW_SDC)
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Timing model
@@ -21,12 +35,12 @@ estimate_parasitics -placement
 write_timing_model \
   -library_name ${design_name}_$corner \
   -cell_name    $design_name \
-  $stage_dir/views/${design_name}_$corner.lib
+  $view_dir/${design_name}_$corner.lib
 
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 # The abstract does not depend on the corner, so the slow session writes it.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $stage_dir/views/$design_name.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
 }

@@ -1,0 +1,108 @@
+# ============================================================================
+# route.tcl : routing, fill and final views of a level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# An overflow stops the stage: detailed routing is started only on a clean
+# global route.
+proc route_globally {stage} {
+  global stage_dir
+
+  pin_access
+  global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $stage_dir/reports/$stage.congestion.rpt \
+    -verbose
+}
+
+proc incremental_placement {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::stage_dir/reports/incremental.congestion.rpt
+}
+
+proc repair_after_global_route {stage setup_margin hold_margin} {
+  estimate_parasitics -global_routing
+  repair_design
+  incremental_placement
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  repair_timing -hold  -hold_margin  $hold_margin  -max_buffer_percent 30
+  incremental_placement
+
+  check_placement -verbose
+  global_connect
+  check_supply_pins
+  estimate_parasitics -global_routing
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+proc route_in_detail {stage bottom top iterations} {
+  global stage_dir
+
+  detailed_route \
+    -output_drc $stage_dir/reports/$stage.drc.rpt \
+    -output_maze $stage_dir/reports/$stage.maze.log \
+    -bottom_routing_layer $bottom \
+    -top_routing_layer $top \
+    -droute_end_iter $iterations \
+    -drc_report_iter_step 10 \
+    -verbose 1
+
+  check_antennas -report_file $stage_dir/reports/$stage.antenna.rpt
+  if {![design_is_routed]} {
+    utl::error FLW 30 "the design has unrouted nets after detailed routing"
+  }
+
+  set markers 0
+  if {[file exists $stage_dir/reports/$stage.drc.rpt]} {
+    set stream [open $stage_dir/reports/$stage.drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+  }
+  puts [format "figure %-16s %s" router_violations $markers]
+}
+
+# ----------------------------------------------------------------------------
+# Fill and final views
+# ----------------------------------------------------------------------------
+proc finish_layout {fill_cells} {
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  check_supply_pins
+}
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+proc write_final_views {name} {
+  global stage_dir
+
+  write_db      $stage_dir/$name.odb
+  write_def     $stage_dir/$name.def
+  write_verilog $stage_dir/$name.v
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+proc report_extracted_timing {name} {
+  global stage_dir platform_dir
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $stage_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/$name.spef
+  }
+
+  report_clock_skew -digits 1 > $stage_dir/reports/$name.skew.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $stage_dir/reports/$name.electrical.rpt
+  report_stage $name
+}

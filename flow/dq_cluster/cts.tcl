@@ -1,0 +1,35 @@
+# ============================================================================
+# cts.tcl : partition timing repair after the clock tree
+# ============================================================================
+
+source flow/common/stage.tcl
+source flow/dq_cluster/settings.tcl
+
+# The SDC reads the mean clock arrival only once the tree is built, so the
+# flag is set before the stage opens.
+set ::clock_tree_built 1
+open_stage 7_1_tree
+
+set_routing_layers -signal $routing_layer_bottom-$routing_layer_top
+set_routing_layers -clock  $clock_layer_bottom-$routing_layer_top
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+# Hold keeps a margin, since flat timing reads a partition's hold a few
+# picoseconds worse than the partition alone.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -hold  -hold_margin  $hold_margin  -max_buffer_percent 30
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supply_pins
+
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $stage_dir/reports/7_cts.skew.rpt
+report_stage 7_cts
+save_stage 7_cts

@@ -1,0 +1,43 @@
+# ============================================================================
+# tree.tcl : partition clock tree
+# ============================================================================
+
+source flow/common/stage.tcl
+source flow/common/tree.tcl
+source flow/dq_cluster/settings.tcl
+
+open_stage 6_place
+
+set_routing_layers -signal $routing_layer_bottom-$routing_layer_top
+set_routing_layers -clock  $clock_layer_bottom-$routing_layer_top
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set macro_clocks [detach_macro_clocks $macro_master {wclk rclk}]
+buffer_clock_port clk BUFx16f_ASAP7_75t_$vt_tag
+
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_$vt_tag \
+  -buf_list [list BUFx4_ASAP7_75t_$vt_tag BUFx8_ASAP7_75t_$vt_tag BUFx12f_ASAP7_75t_$vt_tag] \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+attach_macro_clocks $macro_clocks
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $stage_dir/reports/7_1_tree.skew.rpt
+report_stage 7_1_tree
+save_stage 7_1_tree
