@@ -107,5 +107,5 @@ targets:
 	TARGETS_TABLE=$(TARGETS_DIR)/targets.txt \
 	  openroad -no_init -exit -threads 1 scripts/targets/check_targets.tcl > $(TARGETS_DIR)/targets.log 2>&1; \
 	  status=$$?; sed -n '/^Target /,$$p' $(TARGETS_DIR)/targets.log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^targets: 0 failed$$' $(TARGETS_DIR)/targets.log; then \
-	    tail -n 3 $(TARGETS_DIR)/targets.log; exit 1; fi
+	  grep -q '^targets: ' $(TARGETS_DIR)/targets.log || tail -n 5 $(TARGETS_DIR)/targets.log; \
+	  [ $$status -eq 0 ] && grep -q '^targets: 0 failed$$' $(TARGETS_DIR)/targets.log

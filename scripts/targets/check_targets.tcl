@@ -245,15 +245,15 @@ attempt "channels between partitions" {
         set nearest [list $macro_name $gap]
       }
     }
-    set edges [format "west %.3f, east %.3f, south %.3f, north %.3f um" \
+    set edges [format "W %.2f E %.2f S %.2f N %.2f um" \
                  [um $bank_block [expr {$x0 - [lindex $die_box 0]}]] \
                  [um $bank_block [expr {[lindex $die_box 2] - $x1}]] \
                  [um $bank_block [expr {$y0 - [lindex $die_box 1]}]] \
                  [um $bank_block [expr {[lindex $die_box 3] - $y1}]]]
     if {$nearest ne ""} {
-      set edges [format "%s; macro %s %.3f um" $edges [lindex $nearest 0] [um $bank_block [lindex $nearest 1]]]
+      set edges [format "%s, macro %.2f um" $edges [um $bank_block [lindex $nearest 1]]]
     }
-    lappend rows [list "$name to die edge" $edges - info]
+    lappend rows [list "$name to die and macros" $edges - info]
   }
 }
 
