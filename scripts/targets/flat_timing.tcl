@@ -58,6 +58,9 @@ foreach name $partitions {
   if {$instance eq "" || [get_property $instance ref_name] ne "dq_cluster"} {
     error "no dq_cluster instance $name in the top netlist"
   }
+  if {$view eq "flat" && [llength [get_cells -quiet $name/*]] == 0} {
+    error "$name links to an empty dq_cluster"
+  }
 }
 
 # A cell that linked to no Liberty view would leave its paths untimed
