@@ -394,19 +394,18 @@ shift  1        1          clk and pclk 10 ns from their pins
 Scan is full scan, with separate chains per clock domain: four in each
 partition, four clk chains and one pclk chain in the top, 21 in all. In
 scan_mode the reset synchronizers pass their pins through, and they are on no
-chain. The flop counts and chain lengths are listed in the following table.
-The partition's count is that of its synthesis at a depth of 32, and the top's
-counts are estimates.
+chain. The flop counts and chain lengths, as stitched in the placed databases
+of both levels, are listed in the following table.
 
 =================  =====  ==============  =================
 Domain             Flops  Chains          Length
 =================  =====  ==============  =================
 Partition, clk     2,120  4 per instance  530
-Top, clk           5,600  4               about 1,400
-Top, pclk          250    1               about 250
+Top, clk           4,950  4               1,238 (one 1,236)
+Top, pclk          68     1               68
 =================  =====  ==============  =================
 
-At 100 MHz the longest chain loads in about 14 us. The scan ports are on the
+At 100 MHz the longest chain loads in about 12.4 us. The scan ports are on the
 south edge with 5 ns input and output delay in shift mode, half the period.
 In func mode scan_en and scan_mode are held at 0.
 
@@ -485,7 +484,10 @@ M8,M9  top                     Mesh that carries only power
 =====  ======================  ===================================================
 
 The top's supplies are fed at points on M9 that stand for the chip's bumps,
-not over every strap. The static drop limit of 2% per rail is shared between
+not over every strap. Each rail's bumps lie on a square grid of 43.2 um, the
+VSS grid shifted by half a pitch in x from the VDD grid. A bump feeds the
+nearest M9 strap of its net at three points 5.4 um apart, which stand for the
+pad above the strap. The static drop limit of 2% per rail is shared between
 the levels, because their drops add: at most 0.5% inside a partition and
 1.5% in the top. The analysis uses 1.2 mW per 64x64 and 1.6 mW per 128x64
 macro, so a partition draws 4.8 mW in its macros and the group buffer 12.8 mW.

@@ -66,7 +66,7 @@ endef
 
 .PHONY: cluster-synth cluster-floorplan cluster-pins cluster-scan cluster-pdn cluster-gpl \
         cluster-place cluster-tree cluster-cts cluster-grt cluster-route cluster-final \
-        cluster-gds cluster-views cluster-early-views cluster-check
+        cluster-gds cluster-views cluster-tree-views cluster-early-views cluster-check
 
 cluster-synth:     $(CLUSTER_DIR)/1_synth.v
 cluster-floorplan: $(CLUSTER_DIR)/2_floorplan.odb
@@ -148,31 +148,31 @@ $(CLUSTER_DIR)/6_place.odb: $(CLUSTER_DIR)/6_1_global.odb $(CLUSTER_STAMPS)/6_pl
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 $(CLUSTER_STAMPS)/7_1_tree: FORCE
-	$(call stamp,flow/dq_cluster/tree.tcl flow/common/tree.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
+	$(call stamp,flow/dq_cluster/tree.tcl flow/common/tree.tcl flow/dq_cluster/route_settings.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
 
 $(CLUSTER_DIR)/7_1_tree.odb: $(CLUSTER_DIR)/6_place.odb $(CLUSTER_STAMPS)/7_1_tree
 	$(call cluster_stage,tree,7_1_tree)
 
 $(CLUSTER_STAMPS)/7_cts: FORCE
-	$(call stamp,flow/dq_cluster/cts.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
+	$(call stamp,flow/dq_cluster/cts.tcl flow/dq_cluster/route_settings.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
 
 $(CLUSTER_DIR)/7_cts.odb: $(CLUSTER_DIR)/7_1_tree.odb $(CLUSTER_STAMPS)/7_cts
 	$(call cluster_stage,cts,7_cts)
 
 $(CLUSTER_STAMPS)/8_1_grt: FORCE
-	$(call stamp,flow/dq_cluster/grt.tcl flow/common/route.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
+	$(call stamp,flow/dq_cluster/grt.tcl flow/common/route.tcl flow/dq_cluster/route_settings.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
 
 $(CLUSTER_DIR)/8_1_grt.odb: $(CLUSTER_DIR)/7_cts.odb $(CLUSTER_STAMPS)/8_1_grt
 	$(call cluster_stage,grt,8_1_grt)
 
 $(CLUSTER_STAMPS)/8_route: FORCE
-	$(call stamp,flow/dq_cluster/route.tcl flow/common/route.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
+	$(call stamp,flow/dq_cluster/route.tcl flow/common/route.tcl flow/dq_cluster/route_settings.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
 
 $(CLUSTER_DIR)/8_route.odb: $(CLUSTER_DIR)/8_1_grt.odb $(CLUSTER_STAMPS)/8_route
 	$(call cluster_stage,route,8_route)
 
 $(CLUSTER_STAMPS)/9_final: FORCE
-	$(call stamp,flow/dq_cluster/final.tcl flow/common/route.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
+	$(call stamp,flow/dq_cluster/final.tcl flow/common/route.tcl flow/dq_cluster/route_settings.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
 
 $(CLUSTER_DIR)/final.odb: $(CLUSTER_DIR)/8_route.odb $(CLUSTER_STAMPS)/9_final
 	$(call cluster_stage,final,9_final)
@@ -232,6 +232,15 @@ $(CLUSTER_DIR)/early_views/dq_cluster_%.lib: $(CLUSTER_DIR)/6_place.odb $(CLUSTE
 	$(call cluster_stage,views,10_early_views_$*,FLOW_CORNER=$* FLOW_VIEW_SOURCE=6_place FLOW_VIEW_DIR=$(CLUSTER_DIR)/early_views)
 
 $(CLUSTER_DIR)/early_views/dq_cluster.lef: $(CLUSTER_DIR)/early_views/dq_cluster_slow.lib
+
+$(CLUSTER_DIR)/tree_views/dq_cluster_%.lib: $(CLUSTER_DIR)/7_cts.odb $(CLUSTER_STAMPS)/10_views_%
+	mkdir -p $(CLUSTER_DIR)/tree_views
+	$(call cluster_stage,views,10_tree_views_$*,FLOW_CORNER=$* FLOW_VIEW_SOURCE=7_cts FLOW_VIEW_DIR=$(CLUSTER_DIR)/tree_views)
+
+$(CLUSTER_DIR)/tree_views/dq_cluster.lef: $(CLUSTER_DIR)/tree_views/dq_cluster_slow.lib
+
+cluster-tree-views: $(CLUSTER_DIR)/tree_views/dq_cluster.lef \
+                    $(addprefix $(CLUSTER_DIR)/tree_views/dq_cluster_,$(addsuffix .lib,$(CLUSTER_VIEW_CORNERS)))
 
 cluster-early-views: $(CLUSTER_DIR)/early_views/dq_cluster.lef \
                      $(addprefix $(CLUSTER_DIR)/early_views/dq_cluster_,$(addsuffix .lib,$(CLUSTER_VIEW_CORNERS)))

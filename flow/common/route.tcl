@@ -23,14 +23,14 @@ proc incremental_placement {} {
   global_route -end_incremental -congestion_report_file $::stage_dir/reports/incremental.congestion.rpt
 }
 
-proc repair_after_global_route {stage setup_margin hold_margin} {
+proc repair_after_global_route {stage setup_margin hold_margin iterations} {
   estimate_parasitics -global_routing
   repair_design
   incremental_placement
 
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-  repair_timing -hold  -hold_margin  $hold_margin  -max_buffer_percent 30
+  repair_timing -setup -setup_margin $setup_margin -max_iterations $iterations -skip_last_gasp
+  repair_timing -hold  -hold_margin  $hold_margin  -max_iterations $iterations -max_buffer_percent 30
   incremental_placement
 
   check_placement -verbose

@@ -11,10 +11,14 @@ open_bank_stage 7_1_tree
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
+# Each move costs seconds once the tree is propagated and the port delays
+# follow a register's clock pin, so the repair is bounded by a move count.
+# Hold keeps a margin, since flat timing reads a partition's hold a few
+# picoseconds worse than the partition alone.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-repair_timing -hold  -hold_margin  $hold_margin  -max_buffer_percent 30
+repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations -skip_last_gasp
+repair_timing -hold  -hold_margin  $hold_margin  -max_iterations $repair_iterations -max_buffer_percent 30
 
 detailed_placement
 optimize_mirroring

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 open_bank_stage 7_cts
 
 route_globally 8_1_grt
-repair_after_global_route 8_1_grt $setup_margin $hold_margin
+repair_after_global_route 8_1_grt $setup_margin $hold_margin $repair_iterations
 
 report_stage 8_1_grt
 write_guides $stage_dir/8_1_grt.guide

@@ -14,6 +14,7 @@ set clock_root_buffer   BUFx12f_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 set setup_margin        10
 set hold_margin         12
+set repair_iterations   150
 
 # ----------------------------------------------------------------------------
 # Routing stages

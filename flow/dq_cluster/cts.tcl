@@ -4,6 +4,7 @@
 
 source flow/common/stage.tcl
 source flow/dq_cluster/settings.tcl
+source flow/dq_cluster/route_settings.tcl
 
 # The SDC reads the mean clock arrival only once the tree is built, so the
 # flag is set before the stage opens.
@@ -16,12 +17,14 @@ set_routing_layers -clock  $clock_layer_bottom-$routing_layer_top
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
+# Each move costs seconds once the tree is propagated and the port delays
+# follow a register's clock pin, so the repair is bounded by a move count.
 # Hold keeps a margin, since flat timing reads a partition's hold a few
 # picoseconds worse than the partition alone.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-repair_timing -hold  -hold_margin  $hold_margin  -max_buffer_percent 30
+repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations -skip_last_gasp
+repair_timing -hold  -hold_margin  $hold_margin  -max_iterations $repair_iterations -max_buffer_percent 30
 
 detailed_placement
 optimize_mirroring

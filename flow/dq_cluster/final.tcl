@@ -5,6 +5,7 @@
 source flow/common/stage.tcl
 source flow/common/route.tcl
 source flow/dq_cluster/settings.tcl
+source flow/dq_cluster/route_settings.tcl
 
 set ::clock_tree_built 1
 open_stage 8_route

@@ -5,6 +5,7 @@
 source flow/common/stage.tcl
 source flow/common/tree.tcl
 source flow/dq_cluster/settings.tcl
+source flow/dq_cluster/route_settings.tcl
 
 open_stage 6_place
 

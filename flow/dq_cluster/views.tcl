@@ -16,16 +16,15 @@ set_wire_parasitics
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The final views take the routed partition's extracted wires and its built
-# tree. The early views, which only let the top start, are estimated from
-# placement with an ideal clock.
+# The final views take the routed partition's extracted wires. Views from
+# the tree stage let the top build its tree while the partition routes, and
+# views from placement, with an ideal clock, let CI synthesize the top.
 set ::timing_model_view 1
+set ::clock_tree_built [expr {$source_name ne "6_place"}]
+read_constraints $::env(FLOW_SDC)
 if {$source_name eq "final"} {
-  set ::clock_tree_built 1
-  read_constraints $::env(FLOW_SDC)
   read_spef $stage_dir/final.spef
 } else {
-  read_constraints $::env(FLOW_SDC)
   estimate_parasitics -placement
 }
 
