@@ -20,6 +20,7 @@ Specification        Design, sizing, floorplan and clocking
 Interface            What is seen at the ports and registers
 Integration Notes    What the chip must provide, and the hand-off views
 Design Review        Faults found in the plan and their fixes
+Implementation       Flow stages, clock trees and own checks
 ===================  ==================================================
 
 .. toctree::
@@ -29,3 +30,4 @@ Design Review        Faults found in the plan and their fixes
    interface
    integration
    design_review
+   implementation

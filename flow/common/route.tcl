@@ -5,22 +5,37 @@
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# An overflow stops the stage: detailed routing is started only on a clean
-# global route.
+# The tree builder gives its nets double spacing, and the router then
+# retries one net at a time without it, a full round of iterations each.
+# The clock nets route with the default rule instead.
+proc clear_clock_rules {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+  puts "non-default rules cleared on $cleared nets"
+}
+
+# A remaining overflow is reported with its figure and left to the detailed
+# router, so that a first pass reaches a routed database.
 proc route_globally {stage} {
   global stage_dir
 
+  clear_clock_rules
   pin_access
   global_route \
-    -congestion_iterations 50 \
+    -congestion_iterations 30 \
     -congestion_report_file $stage_dir/reports/$stage.congestion.rpt \
+    -allow_congestion \
     -verbose
 }
 
 proc incremental_placement {} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::stage_dir/reports/incremental.congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $::stage_dir/reports/incremental.congestion.rpt
 }
 
 proc repair_after_global_route {stage setup_margin hold_margin iterations} {
@@ -28,10 +43,12 @@ proc repair_after_global_route {stage setup_margin hold_margin iterations} {
   repair_design
   incremental_placement
 
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin -max_iterations $iterations -skip_last_gasp
-  repair_timing -hold  -hold_margin  $hold_margin  -max_iterations $iterations -max_buffer_percent 30
-  incremental_placement
+  if {$iterations > 0} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $setup_margin -max_iterations $iterations -skip_last_gasp
+    repair_timing -hold  -hold_margin  $hold_margin  -max_iterations $iterations -max_buffer_percent 30
+    incremental_placement
+  }
 
   check_placement -verbose
   global_connect

@@ -17,8 +17,10 @@ open_bank_stage 7_1_tree
 # picoseconds worse than the partition alone.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations -skip_last_gasp
-repair_timing -hold  -hold_margin  $hold_margin  -max_iterations $repair_iterations -max_buffer_percent 30
+if {$repair_iterations > 0} {
+  repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations -skip_last_gasp
+  repair_timing -hold  -hold_margin  $hold_margin  -max_iterations $repair_iterations -max_buffer_percent 30
+}
 
 detailed_placement
 optimize_mirroring

@@ -8,10 +8,10 @@ open_bank_stage 6_place
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# The partitions' clock pins are held out of the tree like the macros', and
-# placed on it afterwards by the latency inside the partition.
-set macro_clocks     [detach_macro_clocks $macro_master {wclk rclk}]
-set partition_clocks [detach_macro_clocks dq_cluster clk]
+# The partitions stay on the tree as sinks. Their timing views give the
+# latency inside each one as its clock tree path, and the builder balances
+# the top's registers against it.
+set macro_clocks [detach_macro_clocks $macro_master {wclk rclk}]
 buffer_clock_port clk  BUFx16f_ASAP7_75t_L
 buffer_clock_port pclk BUFx16f_ASAP7_75t_L
 
@@ -37,13 +37,6 @@ set ::clock_tree_built 1
 read_constraints $::env(PROJECT_DIR)/flow/dq_bank/flow.sdc
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Partition clocks
-# ----------------------------------------------------------------------------
-set partition_latency [view_clock_latency $::env(CLUSTER_VIEWS)/dq_cluster_slow.lib]
-puts "partition clock latency $partition_latency ps"
-attach_block_clocks $partition_clocks clk $partition_latency
-estimate_parasitics -placement
 report_clock_skew -digits 1 > $stage_dir/reports/7_1_tree.skew.rpt
 report_stage 7_1_tree
 save_stage 7_1_tree

@@ -23,8 +23,10 @@ set_routing_layers -clock  $clock_layer_bottom-$routing_layer_top
 # picoseconds worse than the partition alone.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations -skip_last_gasp
-repair_timing -hold  -hold_margin  $hold_margin  -max_iterations $repair_iterations -max_buffer_percent 30
+if {$repair_iterations > 0} {
+  repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations -skip_last_gasp
+  repair_timing -hold  -hold_margin  $hold_margin  -max_iterations $repair_iterations -max_buffer_percent 30
+}
 
 detailed_placement
 optimize_mirroring

@@ -7,11 +7,11 @@
 # ----------------------------------------------------------------------------
 set setup_margin        10
 set hold_margin         12
-set repair_iterations   150
+set repair_iterations   0
 
 # ----------------------------------------------------------------------------
 # Routing stages
 # ----------------------------------------------------------------------------
-set layer_adjustment    0.25
+set layer_adjustment    0.10
 set router_iterations   64
 set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

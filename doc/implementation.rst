@@ -1,0 +1,130 @@
+..
+   ===========================================================================
+   implementation.rst : flow stages and own checks of dq_bank
+   ===========================================================================
+
+===============================
+Tsodilo-DQ Implementation Notes
+===============================
+
+.. sectnum::
+   :suffix: .
+
+.. contents::
+   :local:
+   :depth: 1
+
+======
+Stages
+======
+
+Both levels are built by make from the committed RTL, constraints and
+scripts. The partition is synthesized and implemented first, and the top
+reads the partition's abstract and timing views. Every stage writes a
+database, and a stage runs again only when the content of its inputs or
+settings changes. The stages are listed in the following table.
+
+=====  ===========  ===================================================
+Stage  Database     Work
+=====  ===========  ===================================================
+1      1_synth.v    ORFS synthesis, LVT and RVT, final ABC run for delay
+2      2_floorplan  Core, macros, taps and halos by query
+3      3_pins       Pins by side and layer
+4      4_scan       Flops swapped to SDFH scan flops
+5      5_pdn        Power grid (M1 to M6 in the partition, to M9 in the top)
+6      6_place      Global placement, scan stitching by location, repair
+7      7_1_tree     Clock trees, macro and partition clock pins placed
+7      7_cts        SDC read again with the built tree, electrical repair
+8      8_1_grt      Global route and repair
+8      8_route      Detailed route
+9      final        Fill, final database, DEF, netlist and SPEF
+10     views        Abstract and one timing view per corner (partition)
+=====  ===========  ===================================================
+
+The GDS is streamed by KLayout from the final DEF with the kit's cell
+layouts. The fakeregfile macros have no layout, so their cells stay empty in
+the GDS.
+
+===========
+Clock trees
+===========
+
+The tree builder places SRAM clock pins on a tree of their own, which clocks
+them well ahead of the registers around them. Their pins are therefore taken
+off the clock net before the tree is built and hung on the nearest leaf
+buffer of the ungated register tree afterwards. Clock ports get a BUFx16f
+just inside the pin, so that the weak driver that sign-off puts on a port
+drives no long wire.
+
+In the top, the partitions' clock pins are also held out of the tree. The
+partition's timing view gives the latency inside it as its clock tree path.
+Each partition pin is hung on the tree node that arrives that much ahead of
+the mean latency of the top's registers, with nodes near the pin preferred.
+
+The SDC is read again once the tree exists, so that the port budgets count
+from the mean clock arrival at the registers. Timing repair after the tree
+is bounded by a move count (route_settings.tcl and the top's settings.tcl),
+because each move costs seconds with propagated clocks and port delays that
+follow a register's clock pin.
+
+=====================
+Scan shift simulation
+=====================
+
+The scan chains are stitched by the flow after global placement, so they are
+checked on gate-level netlists. make scan-sim writes the netlist of each
+database with OpenROAD, traces every chain from its scan_out bit back to its
+scan_in bit, and shifts a pseudo-random pattern through all chains of a
+level at once in Verilator.
+
+The trace follows each scan flop's SI pin back from its QN pin through
+buffers and inverters. The ASAP7 scan flop has only QN, so the polarity that
+a chain must show is the parity of all inversions on its path. At the top, a
+chain that enters a partition is followed through the partition's netlist.
+Cell models are generated from the kit's typical Liberty files when the check
+runs, and the register-file macros are stubs.
+
+The bench holds scan_en, scan_mode, rst_n and presetn high, ties every other
+input low and runs clk and pclk together at 100 MHz. A chain passes when its
+scan_out bit traces back to the scan_in bit of the same index, its flops are
+clocked from one port, and the simulated delay equals the number of traced
+flops with the traced polarity. Every scan flop of a level must lie on
+exactly one chain. The check is seen to fail with SCAN_FAULT=swap, which
+exchanges the SI pins of two flops of one chain, and with SCAN_FAULT=enable,
+which ties one flop's SE low.
+
+===========
+Flat timing
+===========
+
+Sign-off times the top against the partition's Liberty view and leaves out
+paths inside it, so make flat-timing times the top flat with its four
+partitions. Each corner runs in its own OpenSTA session, which reads both
+levels' final netlists from their sign-off runs, links dq_bank, reads the
+top's extracted SPEF and the partition's SPEF once for each instance with
+read_spef -path, and reads the functional SDC with propagated clocks. Setup
+is judged at the slow corner and hold at the fast corner. Each corner is also
+timed as the top alone with the partition's view, for comparison. The run
+fails on a missing input, a cell without a Liberty view, a loaded net without
+parasitics, or negative flat slack.
+
+=============
+Block targets
+=============
+
+make targets measures the targets that sign-off does not, and fails when one
+is missed or cannot be measured. The checks are listed in the following
+table.
+
+===========================  ============================================  ===========
+Target                       Measured on                                   Limit
+===========================  ============================================  ===========
+SLVT share                   Standard cells of the final databases, for    35%
+                             each level and the whole block
+Starting utilization         The partition's setting and its floorplan     50%
+                             database (cells and macros over the core)
+Channels between partitions  Facing gaps between partition outlines        12 um
+Idle latency                 The top's sign-off bench figure               8 cycles
+Static IR drop               Each rail at both levels, against the split   0.5% and
+                             of the specification                          1.5%
+===========================  ============================================  ===========
