@@ -59,14 +59,12 @@ proc repair_after_global_route {stage setup_margin hold_margin iterations} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-proc route_in_detail {stage bottom top iterations} {
+proc route_in_detail {stage iterations} {
   global stage_dir
 
   detailed_route \
     -output_drc $stage_dir/reports/$stage.drc.rpt \
     -output_maze $stage_dir/reports/$stage.maze.log \
-    -bottom_routing_layer $bottom \
-    -top_routing_layer $top \
     -droute_end_iter $iterations \
     -drc_report_iter_step 10 \
     -verbose 1

@@ -7,5 +7,5 @@ source $::env(PROJECT_DIR)/flow/common/route.tcl
 set ::clock_tree_built 1
 open_bank_stage 8_1_grt
 
-route_in_detail 8_route $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER) $router_iterations
+route_in_detail 8_route $router_iterations
 save_stage 8_route

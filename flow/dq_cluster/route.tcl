@@ -14,5 +14,5 @@ set_routing_layers -signal $routing_layer_bottom-$routing_layer_top
 set_routing_layers -clock  $clock_layer_bottom-$routing_layer_top
 set_global_routing_layer_adjustment $routing_layer_bottom-$routing_layer_top $layer_adjustment
 
-route_in_detail 8_route $routing_layer_bottom $routing_layer_top $router_iterations
+route_in_detail 8_route $router_iterations
 save_stage 8_route
