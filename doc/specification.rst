@@ -577,3 +577,14 @@ Partition insertion delay           Top tree balanced to the timing models, chec
 Macro pins on one edge, hold        Room for hold buffers in the channels beside the
                                     pins
 ==================================  ==================================================
+
+==========
+RTL Freeze
+==========
+
+The RTL and the macro models are frozen at commit 4b286e4, the last commit
+that changed rtl/ or models/. The misses of the first routed pass of both
+levels (runs C-RT-C and B-RT-C) lie in the floorplan, the clock trees and the
+flow, and none of them is traced to the RTL. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and that reason is given in
+its commit.

@@ -79,6 +79,20 @@ foreach macro $macros {
 }
 
 # ----------------------------------------------------------------------------
+# Pin keep-outs
+# ----------------------------------------------------------------------------
+# Every signal pin of the macro sits on M4 along its west edge, about 200 of
+# them in 28 um. With cells up to the halo, the detailed router found no path
+# into some of them (DRT-0255), so no cell is placed in a strip west of each
+# macro, where the pin wires fan out.
+foreach macro $macros {
+  set box [[[ord::get_db_block] findInst $macro] getBBox]
+  odb::dbBlockage_create [ord::get_db_block] \
+    [expr {[$box xMin] - [ord::microns_to_dbu $macro_pin_keepout]}] [$box yMin] \
+    [$box xMin] [$box yMax]
+}
+
+# ----------------------------------------------------------------------------
 # Macro legality
 # ----------------------------------------------------------------------------
 # Every macro must be fixed, inside the core, on the manufacturing grid, on

@@ -19,6 +19,7 @@ set macro_orientation   R0
 set macro_channel       14.04
 set macro_east_strip    14.04
 set macro_row_halo      1.08
+set macro_pin_keepout   4.32
 
 # ----------------------------------------------------------------------------
 # Pins
