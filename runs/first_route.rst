@@ -25,7 +25,7 @@ Run       Level       Stage     WNS (ps)   TNS (ns)  Hold      Overflow  Outcome
 ========  ==========  ========  =========  ========  ========  ========  ===========================
 C-RT-A    dq_cluster  7_cts     -70.4      -12.3     -111.7    n/a       repair stopped, see 3
 C-RT-B    dq_cluster  8_1_grt   n/a        n/a       n/a       7,177     stopped in global route
-C-RT-C    dq_cluster  8_1_grt   -204.5     -109.8    -143.4    2,307     routed, see 5
+C-RT-C    dq_cluster  8_route   -204.5     -109.8    -143.4    2,307     DRT-0255, see 6
 B-RT-A    dq_bank     7_1_tree  -1,610.4   -848.5    -1,827.2  n/a       stopped, see 2
 B-RT-B    dq_bank     7_1_tree  -353.3     -114.2    -209.1    n/a       stopped, see 4
 B-RT-C    dq_bank     7_cts     -192.4     -113.3    -173.2    see 5     routed, see 5
@@ -94,3 +94,19 @@ the read data must cross the macro row eastward over M6 alone::
 C-RT-C clears the clock nets' rules ahead of global route, uses an adjustment
 of 0.10 and leaves 2,307 of overflow to the detailed router. The macro row
 and its channels are the floorplan item of the next pass.
+
+Detailed route
+==============
+
+C-RT-C's detailed route stopped in its first iteration, 20% through, on pins
+of bank 0's payload macro::
+
+   Failed to find a path between pin g_bank\[0\].u_payload.u_macro/wdata_in[2] and source aps:
+   ( 308 434 3 ) (Idx) / ( 119700 8700 ) (coords)
+   [ERROR DRT-0255] Maze Route cannot find path of net net6751 in worker of routeBox ( 119700 7980 ) ( 123690 11970 ).
+
+The macro (8.36 x 28 um) has about 200 signal pins on M4 along its west edge
+and obstructs M1 to M4 over its whole area. Driver cells stood at x = 119.7
+um, up to the 1.08 um halo, so the pin wires had no room to leave the edge.
+This is the same place as the global-route overflow. Run C-RT-D adds a
+placement blockage of 4.32 um west of each macro (macro_pin_keepout).

@@ -38,12 +38,14 @@ proc incremental_placement {} {
   global_route -end_incremental -allow_congestion -congestion_report_file $::stage_dir/reports/incremental.congestion.rpt
 }
 
+# With the move count at 0, the stage keeps the repair of the tree stage,
+# since repair_design on global-route parasitics also crawls after the tree.
 proc repair_after_global_route {stage setup_margin hold_margin iterations} {
-  estimate_parasitics -global_routing
-  repair_design
-  incremental_placement
-
   if {$iterations > 0} {
+    estimate_parasitics -global_routing
+    repair_design
+    incremental_placement
+
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin -max_iterations $iterations -skip_last_gasp
     repair_timing -hold  -hold_margin  $hold_margin  -max_iterations $iterations -max_buffer_percent 30

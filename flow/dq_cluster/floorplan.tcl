@@ -79,20 +79,6 @@ foreach macro $macros {
 }
 
 # ----------------------------------------------------------------------------
-# Pin keep-outs
-# ----------------------------------------------------------------------------
-# Every signal pin of the macro sits on M4 along its west edge, about 200 of
-# them in 28 um. With cells up to the halo, the detailed router found no path
-# into some of them (DRT-0255), so no cell is placed in a strip west of each
-# macro, where the pin wires fan out.
-foreach macro $macros {
-  set box [[[ord::get_db_block] findInst $macro] getBBox]
-  odb::dbBlockage_create [ord::get_db_block] \
-    [expr {[$box xMin] - [ord::microns_to_dbu $macro_pin_keepout]}] [$box yMin] \
-    [$box xMin] [$box yMax]
-}
-
-# ----------------------------------------------------------------------------
 # Macro legality
 # ----------------------------------------------------------------------------
 # Every macro must be fixed, inside the core, on the manufacturing grid, on
@@ -144,6 +130,23 @@ tapcell \
   -endcap_master   TAPCELL_ASAP7_75t_$vt_tag \
   -halo_width_x    $macro_row_halo \
   -halo_width_y    $macro_row_halo
+
+# ----------------------------------------------------------------------------
+# Pin keep-outs
+# ----------------------------------------------------------------------------
+# Every signal pin of the macro sits on M4 along its west edge, about 200 of
+# them in 28 um. With cells up to the halo, the detailed router found no path
+# into some of them (DRT-0255), so no cell is placed in a strip west of each
+# macro, where the pin wires fan out. The strip stops short of the end caps
+# that tapcell puts beside the halo.
+set endcap_clearance 0.54
+foreach macro $macros {
+  set box [[[ord::get_db_block] findInst $macro] getBBox]
+  odb::dbBlockage_create [ord::get_db_block] \
+    [expr {[$box xMin] - [ord::microns_to_dbu $macro_pin_keepout]}] [$box yMin] \
+    [expr {[$box xMin] - [ord::microns_to_dbu [expr {$macro_row_halo + $endcap_clearance}]]}] [$box yMax]
+}
+
 
 report_stage 2_floorplan 0
 save_stage 2_floorplan

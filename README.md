@@ -18,35 +18,45 @@ report. runs/ holds the run table and the records of the runs that decided somet
 
 ## Status
 
-The design is placed at both levels and is **not signed off**. Nothing is routed yet. The
-figures below come from commit `f8d034f` (RTL at `c8bd9a4`) unless the row names another run.
+The design is placed at both levels and has been taken through the clock trees and global
+routing in a first pass. It is **not routed and not signed off**: the partition's detailed route
+stopped at the payload macros' pins (DRT-0255), and a run with a keep-out strip at those pins
+(C-RT-D) was started at commit `bdeec3b`. Figures come from the runs named in each row (runs/runs.rst,
+runs/first_route.rst). The RTL is frozen at `4b286e4` (Tsodilo-DQ Specification, section on the
+RTL freeze).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Rename throughput | 8.0 micro-ops per cycle | 8.000 | bench `+test=workload`, signoff bench check |
 | Insert throughput | 4.0 per cluster per cycle | 4.000 | bench `+test=workload` |
 | Rename-to-insert latency, idle | at most 8 cycles | 7 | bench `+test=workload` |
-| Partition setup at SS, placed | 0 ps | +2.6 ps | C-PL-E (ideal clocks, estimated wires) |
-| Top setup at SS, placed | 0 ps | -0.7 ps | B-PL-B (ideal clocks, estimated wires) |
-| Hold at FF | 0 ps | -16.2 ps partition, -26.3 ps top | before the clock tree, not repaired yet |
-| SLVT share | at most 35% | 0.03% partition, 1.8% top | C-PL-E, B-PL-B |
-| Partition starting utilization | 50% | 50.0% | C-PL-E |
-| Channels between partitions | at most 12 um | 9.72 um | B-PL-B |
+| Partition setup at SS | 0 ps | +2.6 ps placed; -204.5 ps at global route without repair after the tree | C-PL-E, C-RT-C |
+| Top setup at SS | 0 ps | -0.7 ps placed; -192.4 ps after the tree without repair | B-PL-B, B-RT-C |
+| Hold at FF | 0 ps | -143.4 ps partition, -173.2 ps top, not repaired | C-RT-C, B-RT-C |
+| Global route overflow | 0 | 2,307 partition, 345 top | C-RT-C, B-RT-C |
+| SLVT share | at most 35% | 0.0% partition, 1.8% top | C-RT-C, B-RT-C |
+| Partition starting utilization | 50% | 50.0% | C-RT-D floorplan |
+| Channels between partitions | at most 12 um | 9.72 um | B-PL-B, make targets on placed data |
 | Layers | partition M1-M6, top M1-M7 | set in the flow; not routed | |
-| Static IR drop | 2% per rail | not measured | |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | not measured | |
+| Code coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage check, commit `5f4bd8b` |
 | Partition cells | about 22,000 | 22,089 logic cells (QUEUE_DEPTH 32) | runs/cluster_depth.rst |
 | Top's own cells | about 16,000 | 45,020 | top synthesis at `c8bd9a4` |
 
-Closed: the specification, interface, review table and integration notes; the Python reference
-model and its tests; two Rumur models (`make model`); the RTL of both levels; the self-checking
-testbench (eleven runs, all passing); the four-state check; SDC of both levels in func and shift
-mode; the flow of both levels through placement, with scan swap, stitched chains, power grid
-and floorplan checks; CI.
+Closed: the specification, interface, review table, integration and implementation notes; the
+Python reference model and its tests; two Rumur models (`make model`); the RTL of both levels,
+frozen at `4b286e4`; the self-checking testbench (eleven runs, all passing, 100% line and branch
+coverage, in CI); the mutants check (30 of 30 over all modules, 19 of 20 in control logic; the
+one survivor is listed); the four-state check; SDC of both levels in func and shift mode; the
+flow of both levels through placement; the stages from the clock tree to GDS as scripts; the
+top's clock-domain crossings (signoff's crossings check passes on the placed top); the scan shift
+simulation, flat timing and target scripts (`make scan-sim`, `make flat-timing`, `make targets`),
+each seen to fail on a bad input; CI.
 
-The mutants check passes both bars (30 of 30 over all modules, 19 of 20 in control logic, on commit `1b1d3fa`) and runs in CI. The one survivor, a clock-gate enable that no port can show, is listed.
-
-Open: coverage, clock trees, routing, GDS, the ceded outline, and every layout, timing and deck
-check of sign-off. signoff/pending lists each miss and the weaknesses found so far.
+Open: a routed partition and top, GDS, the partition's timing views from the routed database,
+timing closure (latency of both clock trees, hold repair), and every layout, timing and deck
+check of sign-off at both levels; `make signoff` has not been run through; the ceded outline.
+signoff/pending lists each miss and the weaknesses found so far.
 
 ## Use
 
@@ -54,10 +64,13 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model tests, the four-state check, signoff's lock, design and bench checks on both
-levels, the partition flow through placement with its floorplan check, and signoff's early
-checks on the placed partition and the synthesized top. Other targets: `make bench`,
-`make cluster-place`, `make cluster-views`, `make bank-place`, `make bank-check`,
+It runs the model tests, the four-state check, signoff's lock, design, bench, coverage and
+mutants checks, the partition flow through placement with its floorplan check, and signoff's
+early checks on the placed partition and on the top synthesized against the partition's views
+from placement. `make signoff` builds both levels to GDS, runs `signoff` on each and then the
+project's own checks (`make -k signoff` runs every step even when one fails). Other targets:
+`make bench`, `make cluster-final`, `make cluster-gds`, `make cluster-views`, `make bank-final`,
+`make bank-gds`, `make scan-sim`, `make flat-timing`, `make targets`, `make bump-sources`,
 `make pictures`, `make model`.
 
 The project needs the tools of the `chip` machine image (OpenROAD, OpenROAD-flow-scripts,
