@@ -16,7 +16,8 @@ Runs
 The first pass took both levels from placement through the clock trees,
 global and detailed routing, fill and GDS, to find what the flow and the
 floorplan must change before closure. Timing repair after the tree was off
-in the runs that reached routing (repair_iterations 0). The runs are listed
+in the runs that reached routing (repair_iterations 0). C-RT-C and C-RT-D
+ran the flow of commits e1f190c and 06b9d34. The runs are listed
 in the following table, with figures at the stage each run reached.
 
 ========  ==========  ========  =========  ========  ========  ========  ===========================
@@ -26,9 +27,10 @@ Run       Level       Stage     WNS (ps)   TNS (ns)  Hold      Overflow  Outcome
 C-RT-A    dq_cluster  7_cts     -70.4      -12.3     -111.7    n/a       repair stopped, see 3
 C-RT-B    dq_cluster  8_1_grt   n/a        n/a       n/a       7,177     stopped in global route
 C-RT-C    dq_cluster  8_route   -204.5     -109.8    -143.4    2,307     DRT-0255, see 6
+C-RT-D    dq_cluster  8_route   -233.0     -79.6     -191.3    1,688     DRT-0255, see 6
 B-RT-A    dq_bank     7_1_tree  -1,610.4   -848.5    -1,827.2  n/a       stopped, see 2
 B-RT-B    dq_bank     7_1_tree  -353.3     -114.2    -209.1    n/a       stopped, see 4
-B-RT-C    dq_bank     7_cts     -192.4     -113.3    -173.2    see 5     routed, see 5
+B-RT-C    dq_bank     8_route   -621.7     -371.5    -322.9    345       in detailed route
 ========  ==========  ========  =========  ========  ========  ========  ===========================
 
 Clock port and macro pins
@@ -110,3 +112,25 @@ and obstructs M1 to M4 over its whole area. Driver cells stood at x = 119.7
 um, up to the 1.08 um halo, so the pin wires had no room to leave the edge.
 This is the same place as the global-route overflow. Run C-RT-D adds a
 placement blockage of 4.32 um west of each macro (macro_pin_keepout).
+
+C-RT-D placed with the strips (setup +0.3 ps, hold -9.8 ps with ideal
+clocks), reached global route with an overflow of 1,688 (setup -233.0 ps,
+hold -191.3 ps without repair after the tree) and stopped again in detailed
+routing on the same edge of bank 0::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net g_bank\[0\].u_payload.read_data\[17\] in worker of routeBox ( 119700 0 ) ( 123690 3990 ).
+
+The cells were not the cause. The router's pin access finds one via access
+point for each macro pin and no planar one::
+
+   #macroGenAp            = 2912
+   #macroValidPlanarAp    = 0
+   #macroValidViaAp       = 832
+
+Every pin must therefore leave through a V4 via into the 0.1 um strip between
+the macro's edge and its M4 obstruction, which holds about two M5 tracks for
+some 200 pins. Why no planar access is found from the west on M4 is the first
+item of the next pass: the pin shapes, the halo and the straps of the
+partition grid at the macro's edge are to be checked, and the macro row
+turned or spaced so that the pins can be reached. Nothing was routed in this
+session, so no DRC count, GDS or sign-off run of the layout exists.

@@ -147,6 +147,5 @@ foreach macro $macros {
     [expr {[$box xMin] - [ord::microns_to_dbu [expr {$macro_row_halo + $endcap_clearance}]]}] [$box yMax]
 }
 
-
 report_stage 2_floorplan 0
 save_stage 2_floorplan

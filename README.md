@@ -19,26 +19,29 @@ report. runs/ holds the run table and the records of the runs that decided somet
 ## Status
 
 The design is placed at both levels and has been taken through the clock trees and global
-routing in a first pass. It is **not routed and not signed off**: the partition's detailed route
-stopped at the payload macros' pins (DRT-0255), and a run with a keep-out strip at those pins
-(C-RT-D) was started at commit `bdeec3b`. Figures come from the runs named in each row (runs/runs.rst,
-runs/first_route.rst). The RTL is frozen at `4b286e4` (Tsodilo-DQ Specification, section on the
-RTL freeze).
+routing in a first pass. It is **not routed and not signed off**. The partition's detailed route
+stops at the west edge of its first payload macro (DRT-0255, runs C-RT-C and C-RT-D at commit
+`06b9d34`), where the router finds only via access to the macro's M4 pins. The top (B-RT-C) was
+in detailed routing when this was written. Figures come from the runs named in each row
+(runs/runs.rst, runs/first_route.rst). The RTL is frozen at `4b286e4` (Tsodilo-DQ
+Specification, section on the RTL freeze). CI (`make ci`) passed on a clean clone of `06b9d34`
+in 20 minutes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Rename throughput | 8.0 micro-ops per cycle | 8.000 | bench `+test=workload`, signoff bench check |
 | Insert throughput | 4.0 per cluster per cycle | 4.000 | bench `+test=workload` |
 | Rename-to-insert latency, idle | at most 8 cycles | 7 | bench `+test=workload` |
-| Partition setup at SS | 0 ps | +2.6 ps placed; -204.5 ps at global route without repair after the tree | C-PL-E, C-RT-C |
-| Top setup at SS | 0 ps | -0.7 ps placed; -192.4 ps after the tree without repair | B-PL-B, B-RT-C |
-| Hold at FF | 0 ps | -143.4 ps partition, -173.2 ps top, not repaired | C-RT-C, B-RT-C |
-| Global route overflow | 0 | 2,307 partition, 345 top | C-RT-C, B-RT-C |
-| SLVT share | at most 35% | 0.0% partition, 1.8% top | C-RT-C, B-RT-C |
+| Partition setup at SS | 0 ps | +0.3 ps placed; -233.0 ps at global route without repair after the tree | C-RT-D |
+| Top setup at SS | 0 ps | -0.7 ps placed; -621.7 ps at global route without repair after the tree | B-PL-B, B-RT-C |
+| Hold at FF | 0 ps | -191.3 ps partition, -322.9 ps top, not repaired | C-RT-D, B-RT-C |
+| Global route overflow | 0 | 1,688 partition, 345 top | C-RT-D, B-RT-C |
+| SLVT share | at most 35% | 0.2% partition, 1.8% top | C-RT-D, B-RT-C |
 | Partition starting utilization | 50% | 50.0% | C-RT-D floorplan |
 | Channels between partitions | at most 12 um | 9.72 um | B-PL-B, make targets on placed data |
 | Layers | partition M1-M6, top M1-M7 | set in the flow; not routed | |
 | Static IR drop | 2% per rail (0.5% partition, 1.5% top) | not measured | |
+| Scan chains | 21, every scan flop on one | 21 of 21 shift (13,498 flops) | `make scan-sim` on the placed databases of C-RT-D and B-PL-B |
 | Code coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage check, commit `5f4bd8b` |
 | Partition cells | about 22,000 | 22,089 logic cells (QUEUE_DEPTH 32) | runs/cluster_depth.rst |
 | Top's own cells | about 16,000 | 45,020 | top synthesis at `c8bd9a4` |
@@ -53,9 +56,11 @@ top's clock-domain crossings (signoff's crossings check passes on the placed top
 simulation, flat timing and target scripts (`make scan-sim`, `make flat-timing`, `make targets`),
 each seen to fail on a bad input; CI.
 
-Open: a routed partition and top, GDS, the partition's timing views from the routed database,
-timing closure (latency of both clock trees, hold repair), and every layout, timing and deck
-check of sign-off at both levels; `make signoff` has not been run through; the ceded outline.
+Open: pin access at the payload macros and the partition's detailed route; a routed top; GDS;
+the partition's timing views from the routed database; timing closure (the latency of both
+clock trees, hold repair, repair after the tree, which is off in this pass); every layout,
+timing and deck check of sign-off at both levels; flat timing and the target script on final
+data; `make signoff` has not been run through; the ceded outline.
 signoff/pending lists each miss and the weaknesses found so far.
 
 ## Use
