@@ -50,8 +50,8 @@ puts [format "core %.3f x %.3f um from %.1f um2 at %.2f" $core_width $core_heigh
 # ----------------------------------------------------------------------------
 # Bank 0 is westmost. The row is built from the east strip inward, and each
 # macro is moved to the next whole site so that no channel falls below its
-# width. The row sits flush with the south core edge, which leaves one band
-# of full rows along the north.
+# width. The row stands on the south core edge, or as few rows above it as
+# the pin tracks allow, which leaves one band of full rows along the north.
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
@@ -72,8 +72,36 @@ if {$x < $core_left + $core_width / 2.0} {
   utl::warn FLW 1 [format "macro row starts at %.2f um, west of the core centre" $x]
 }
 
+# Every signal pin of the macro sits half an M4 pitch off the M4 tracks when
+# the macro stands on the core edge, and the router then finds no planar
+# access to any of them (DRT-0255). The row is raised by the fewest rows that
+# put the pins on the tracks.
+set pin_track_layer [[ord::get_db_tech] findLayer M4]
+lassign [[[ord::get_db_block] findTrackGrid $pin_track_layer] getGridPatternY 0] track_origin track_count track_step
+set pin_y ""
+foreach mterm [$macro_master_object getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  set pin_box [$mterm getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  break
+}
+set row_step_dbu [$site getHeight]
+set macro_bottom_dbu ""
+for {set rows 0} {$rows < 20} {incr rows} {
+  set bottom [expr {[ord::microns_to_dbu $core_bottom] + $rows * $row_step_dbu}]
+  if {($bottom + $pin_y - $track_origin) % $track_step == 0} {
+    set macro_bottom_dbu $bottom
+    break
+  }
+}
+if {$macro_bottom_dbu eq ""} {
+  utl::error FLW 15 "no row puts the macro pins on the M4 tracks"
+}
+set macro_bottom [ord::dbu_to_microns $macro_bottom_dbu]
+puts [format "macro row raised %d rows, to %.3f um" $rows $macro_bottom]
+
 foreach macro $macros {
-  place_macro -macro_name $macro -location [list $x $core_bottom] -orientation $macro_orientation -exact
+  place_macro -macro_name $macro -location [list $x $macro_bottom] -orientation $macro_orientation -exact
   set next [expr {$x + $macro_width + $macro_channel}]
   set x [expr {$core_left + ceil(($next - $core_left) / $site_width - 1e-6) * $site_width}]
 }
