@@ -28,6 +28,7 @@ C-RT-A    dq_cluster  7_cts     -70.4      -12.3     -111.7    n/a       repair 
 C-RT-B    dq_cluster  8_1_grt   n/a        n/a       n/a       7,177     stopped in global route
 C-RT-C    dq_cluster  8_route   -204.5     -109.8    -143.4    2,307     DRT-0255, see 6
 C-RT-D    dq_cluster  8_route   -233.0     -79.6     -191.3    1,688     DRT-0255, see 6
+C-RT-E    dq_cluster  8_route   -182.5     -85.1     -169.4    1,893     pins on tracks, see 6
 B-RT-A    dq_bank     7_1_tree  -1,610.4   -848.5    -1,827.2  n/a       stopped, see 2
 B-RT-B    dq_bank     7_1_tree  -353.3     -114.2    -209.1    n/a       stopped, see 4
 B-RT-C    dq_bank     8_route   -621.7     -371.5    -322.9    345       in detailed route
@@ -129,8 +130,17 @@ point for each macro pin and no planar one::
 
 Every pin must therefore leave through a V4 via into the 0.1 um strip between
 the macro's edge and its M4 obstruction, which holds about two M5 tracks for
-some 200 pins. Why no planar access is found from the west on M4 is the first
-item of the next pass: the pin shapes, the halo and the straps of the
-partition grid at the macro's edge are to be checked, and the macro row
-turned or spaced so that the pins can be reached. Nothing was routed in this
-session, so no DRC count, GDS or sign-off run of the layout exists.
+some 200 pins. The cause was the row's height. With the macro on the core edge
+(y = 1.08 um), the centre of every signal pin lay exactly half an M4 pitch
+off the M4 tracks (track origin 0.012 um, pitch 0.048 um), on all 206 signal
+pins of all four macros. The floorplan now raises the row by the fewest rows
+that put the pins on the tracks, found from the macro's pins and the track
+grid: four rows, to 2.16 um. The group-buffer macros of the top were already
+on their tracks (208 of 208 pins). Run C-RT-E (commit 8052172) placed with
+setup +1.0 ps, reached global route with an overflow of 1,893 and found a
+planar access point for every macro pin::
+
+   #macroValidPlanarAp    = 832
+   #macroValidViaAp       = 0
+
+Its detailed route ran past the place where the earlier runs stopped.

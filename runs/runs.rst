@@ -39,6 +39,7 @@ C-RT-A    dq_cluster  c8bd9a4      32     7_cts     -70.4        -12319    -111.
 C-RT-B    dq_cluster  c8bd9a4      32     8_1_grt   n/a          n/a       n/a       7177      3509
 C-RT-C    dq_cluster  c8bd9a4      32     8_1_grt   -204.5       -109843   -143.4    2307      3525
 C-RT-D    dq_cluster  c8bd9a4      32     8_1_grt   -233.0       -79582    -191.3    1688      3500
+C-RT-E    dq_cluster  c8bd9a4      32     8_1_grt   -182.5       -85078    -169.4    1893      3523
 B-RT-A    dq_bank     c8bd9a4      32     7_1_tree  -1610.4      -848479   -1827.2   n/a       6449
 B-RT-B    dq_bank     c8bd9a4      32     7_1_tree  -353.3       -114246   -209.1    n/a       6452
 B-RT-C    dq_bank     c8bd9a4      32     8_1_grt   -621.7       -371482   -322.9    345       6486
@@ -49,4 +50,4 @@ The records that follow explain the runs that decided something.
 * Queue depth from the first synthesis (C-SYN): cluster_depth.rst
 * Partition placement at 1.25 ns (C-PL-A to C-PL-E): cluster_placement.rst
 * Top placement with the partition views (B-PL-A, B-PL-B): bank_placement.rst
-* First clock trees and routes (C-RT-A to C-RT-D, B-RT-A to B-RT-C): first_route.rst
+* First clock trees and routes (C-RT-A to C-RT-E, B-RT-A to B-RT-C): first_route.rst

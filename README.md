@@ -20,22 +20,23 @@ report. runs/ holds the run table and the records of the runs that decided somet
 
 The design is placed at both levels and has been taken through the clock trees and global
 routing in a first pass. It is **not routed and not signed off**. The partition's detailed route
-stops at the west edge of its first payload macro (DRT-0255, runs C-RT-C and C-RT-D at commit
-`06b9d34`), where the router finds only via access to the macro's M4 pins. The top (B-RT-C) was
-in detailed routing when this was written. Figures come from the runs named in each row
-(runs/runs.rst, runs/first_route.rst). The RTL is frozen at `4b286e4` (Tsodilo-DQ
-Specification, section on the RTL freeze). CI (`make ci`) passed on a clean clone of `06b9d34`
-in 20 minutes.
+stopped twice at its payload macros' pins (DRT-0255, runs C-RT-C and C-RT-D): every pin lay half
+an M4 pitch off the tracks. With the macro row raised by four rows (commit `8052172`), run
+C-RT-E finds planar access to every pin and was in detailed routing when this was written, as
+was the top (B-RT-C, on the partition's views from the tree stage). Figures come from the runs
+named in each row (runs/runs.rst, runs/first_route.rst). The RTL is frozen at `4b286e4`
+(Tsodilo-DQ Specification, section on the RTL freeze). CI (`make ci`) passed on a clean clone of
+`06b9d34` in 20 minutes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Rename throughput | 8.0 micro-ops per cycle | 8.000 | bench `+test=workload`, signoff bench check |
 | Insert throughput | 4.0 per cluster per cycle | 4.000 | bench `+test=workload` |
 | Rename-to-insert latency, idle | at most 8 cycles | 7 | bench `+test=workload` |
-| Partition setup at SS | 0 ps | +0.3 ps placed; -233.0 ps at global route without repair after the tree | C-RT-D |
+| Partition setup at SS | 0 ps | +1.0 ps placed; -182.5 ps at global route without repair after the tree | C-RT-E |
 | Top setup at SS | 0 ps | -0.7 ps placed; -621.7 ps at global route without repair after the tree | B-PL-B, B-RT-C |
-| Hold at FF | 0 ps | -191.3 ps partition, -322.9 ps top, not repaired | C-RT-D, B-RT-C |
-| Global route overflow | 0 | 1,688 partition, 345 top | C-RT-D, B-RT-C |
+| Hold at FF | 0 ps | -169.4 ps partition, -322.9 ps top, not repaired | C-RT-E, B-RT-C |
+| Global route overflow | 0 | 1,893 partition, 345 top | C-RT-E, B-RT-C |
 | SLVT share | at most 35% | 0.2% partition, 1.8% top | C-RT-D, B-RT-C |
 | Partition starting utilization | 50% | 50.0% | C-RT-D floorplan |
 | Channels between partitions | at most 12 um | 9.72 um | B-PL-B, make targets on placed data |
@@ -56,7 +57,7 @@ top's clock-domain crossings (signoff's crossings check passes on the placed top
 simulation, flat timing and target scripts (`make scan-sim`, `make flat-timing`, `make targets`),
 each seen to fail on a bad input; CI.
 
-Open: pin access at the payload macros and the partition's detailed route; a routed top; GDS;
+Open: the partition's and the top's detailed routes; GDS;
 the partition's timing views from the routed database; timing closure (the latency of both
 clock trees, hold repair, repair after the tree, which is off in this pass); every layout,
 timing and deck check of sign-off at both levels; flat timing and the target script on final
