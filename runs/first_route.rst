@@ -144,3 +144,16 @@ planar access point for every macro pin::
    #macroValidViaAp       = 0
 
 Its detailed route ran past the place where the earlier runs stopped.
+
+Both detailed routes were still running when the session's work stopped. The
+router's marker counts after each iteration were as follows, which leaves
+neither close to clean: the partition's overflow at the macro row and the
+top's at the partition pins are to be removed at global route before the next
+detailed route.
+
+=========  =========  =========  =========  =========
+Run        Iter 0     Iter 1     Iter 2     Iter 3
+=========  =========  =========  =========  =========
+C-RT-E     39,540     20,128     18,126     n/a
+B-RT-C     45,491     19,932     18,971     10,711
+=========  =========  =========  =========  =========

@@ -22,11 +22,12 @@ The design is placed at both levels and has been taken through the clock trees a
 routing in a first pass. It is **not routed and not signed off**. The partition's detailed route
 stopped twice at its payload macros' pins (DRT-0255, runs C-RT-C and C-RT-D): every pin lay half
 an M4 pitch off the tracks. With the macro row raised by four rows (commit `8052172`), run
-C-RT-E finds planar access to every pin and was in detailed routing when this was written, as
-was the top (B-RT-C, on the partition's views from the tree stage). Figures come from the runs
+C-RT-E finds planar access to every pin. Its detailed route and the top's (B-RT-C, on the
+partition's views from the tree stage) had 18,126 and 10,711 router markers after their third
+and fourth iterations when the session's work stopped. Figures come from the runs
 named in each row (runs/runs.rst, runs/first_route.rst). The RTL is frozen at `4b286e4`
 (Tsodilo-DQ Specification, section on the RTL freeze). CI (`make ci`) passed on a clean clone of
-`06b9d34` in 20 minutes.
+`009ad93` in 21 minutes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
