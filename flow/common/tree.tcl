@@ -66,8 +66,13 @@ proc leaf_buffers {root} {
   return $leaves
 }
 
-proc attach_macro_clocks {detached} {
+# With a buffer cell given, each macro gets a buffer of its own for its
+# clock pins, fed from the net that feeds its nearest leaf buffer. The macro
+# is then clocked about one leaf earlier, and its pins' load stays off the
+# tree's upper nets.
+proc attach_macro_clocks {detached {buffer_cell ""}} {
   set block [ord::get_db_block]
+  set macro_buffers [dict create]
 
   foreach entry $detached {
     lassign $entry name pin root
@@ -90,10 +95,52 @@ proc attach_macro_clocks {detached} {
         set best_distance $distance
       }
     }
-    $iterm connect [$best getNet]
-    puts [format "macro clock %s/%s on %s, %.1f um away" $name $pin \
-      [[$best getNet] getName] [ord::dbu_to_microns $best_distance]]
+
+    set net [$best getNet]
+    if {$buffer_cell ne ""} {
+      if {![dict exists $macro_buffers $name]} {
+        dict set macro_buffers $name [macro_clock_buffer $name $best $buffer_cell $x $y]
+      }
+      set net [dict get $macro_buffers $name]
+    }
+    $iterm connect $net
+    puts [format "macro clock %s/%s on %s, %.1f um from the nearest leaf" $name $pin \
+      [$net getName] [ord::dbu_to_microns $best_distance]]
   }
+}
+
+# A buffer beside the macro's clock pin at (x, y), driven by the net that
+# feeds the given leaf buffer output. Returns the buffer's output net.
+proc macro_clock_buffer {macro leaf_output cell x y} {
+  set block [ord::get_db_block]
+  set input ""
+  foreach leaf_iterm [[$leaf_output getInst] getITerms] {
+    if {[$leaf_iterm isInputSignal]} { set input $leaf_iterm }
+  }
+  if {$input eq "" || [$input getNet] eq "NULL"} {
+    utl::error FLW 21 "leaf [[$leaf_output getInst] getName] has no input net"
+  }
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { utl::error FLW 22 "no master $cell" }
+
+  set index [llength [lsearch -all -glob [lmap i [$block getInsts] {$i getName}] macro_clock_buffer*]]
+  set buffer [odb::dbInst_create $block $master macro_clock_buffer$index]
+  set output_net [odb::dbNet_create $block macro_clock$index]
+  $output_net setSigType CLOCK
+  foreach buffer_iterm [$buffer getITerms] {
+    set type [[$buffer_iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND}} continue
+    if {[$buffer_iterm isInputSignal]} {
+      $buffer_iterm connect [$input getNet]
+    } elseif {[$buffer_iterm isOutputSignal]} {
+      $buffer_iterm connect $output_net
+    }
+  }
+  set macro_box [[$block findInst $macro] getBBox]
+  set halo [ord::microns_to_dbu 2.0]
+  $buffer setLocation [expr {[$macro_box xMin] - $halo - [$master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  return $output_net
 }
 
 # ----------------------------------------------------------------------------

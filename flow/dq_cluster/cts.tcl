@@ -25,7 +25,9 @@ estimate_parasitics -placement
 repair_design
 if {$repair_iterations > 0} {
   repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations -skip_last_gasp
-  repair_timing -hold  -hold_margin  $hold_margin  -max_iterations $repair_iterations -max_buffer_percent 30
+}
+if {$hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 }
 
 detailed_placement

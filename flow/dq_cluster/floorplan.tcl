@@ -175,5 +175,18 @@ foreach macro $macros {
     [expr {[$box xMin] - [ord::microns_to_dbu [expr {$macro_row_halo + $endcap_clearance}]]}] [$box yMax]
 }
 
+# ----------------------------------------------------------------------------
+# Macro region
+# ----------------------------------------------------------------------------
+# A partial blockage over the macro row and its channels keeps the logic of
+# the west out of them (macro_region_density in settings.tcl).
+set first_box [[[ord::get_db_block] findInst [lindex $macros 0]] getBBox]
+set last_box  [[[ord::get_db_block] findInst [lindex $macros end]] getBBox]
+set region [list \
+  [expr {[ord::dbu_to_microns [$first_box xMin]] - $macro_pin_keepout}] [ord::dbu_to_microns [$core yMin]] \
+  [expr {[ord::dbu_to_microns [$last_box xMax]] + $macro_row_halo}]      [ord::dbu_to_microns [$core yMax]]]
+create_blockage -region $region -max_density [expr {100.0 * $macro_region_density}]
+puts [format "macro region %.2f %.2f %.2f %.2f at %.0f%%" {*}$region [expr {100.0 * $macro_region_density}]]
+
 report_stage 2_floorplan 0
 save_stage 2_floorplan

@@ -7,6 +7,16 @@ source flow/dq_cluster/settings.tcl
 
 open_stage 6_1_global
 
+# The detailed placer treats the macro region's partial blockage as a full
+# one (DPL-0036 on 805 cells that global placement had put there), so it is
+# removed once global placement has spread the cells.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
+    odb::dbBlockage_destroy $blockage
+    puts "macro region blockage removed"
+  }
+}
+
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top
 set_routing_layers -clock  $clock_layer_bottom-$routing_layer_top
 set_global_routing_layer_adjustment $routing_layer_bottom-$routing_layer_top 0.25
@@ -17,7 +27,14 @@ set_global_routing_layer_adjustment $routing_layer_bottom-$routing_layer_top 0.2
 # Hold is repaired once the tree is built. Before it the clocks are ideal,
 # and buffers added now would mostly be wasted.
 estimate_parasitics -placement
+
+# scan_en is constant in the functional SDC, and repair_design leaves a
+# constant net alone: in C-RT-E the port drove all 2,166 scan flop and clock
+# gate pins itself. Its case analysis is lifted for the design repair only,
+# so that the net gets a buffer tree for its slew and capacitance limits.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
 
 # ----------------------------------------------------------------------------

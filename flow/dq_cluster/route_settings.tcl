@@ -9,6 +9,21 @@ set setup_margin        10
 set hold_margin         12
 set repair_iterations   0
 
+# Hold repair after the tree: a pass over 1,009 endpoints took about 6
+# minutes on C-RT-E's tree stage, so it runs in full.
+set hold_repair         1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Each payload macro's clock pins get a buffer of their own, fed from the
+# net above their nearest leaf. On C-RT-E's tree the leaf, loaded by the
+# macro pins, put the macro 113 ps after the lane registers that write it,
+# and the write data missed hold by 115 ps against the macro's 50 ps hold
+# time at FF. Hanging the pins on the upper net itself (first try of C-RT-F)
+# loaded it to 129 fF and 157 ps of slew.
+set macro_clock_buffer  BUFx4_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Routing stages
 # ----------------------------------------------------------------------------

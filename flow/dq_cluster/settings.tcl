@@ -21,6 +21,13 @@ set macro_east_strip    14.04
 set macro_row_halo      1.08
 set macro_pin_keepout   4.32
 
+# In C-RT-E the placer spread the queue's logic evenly into the channels
+# between the macros and over them, and 1,072 nets then crossed the first
+# macro's west edge, where only M6 passes over the macro: all global-route
+# overflow lay there. The macro region, from the first pin keep-out to the
+# last macro's halo, takes cells up to this density only.
+set macro_region_density 0.35
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

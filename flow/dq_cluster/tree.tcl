@@ -26,7 +26,7 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
-attach_macro_clocks $macro_clocks
+attach_macro_clocks $macro_clocks $macro_clock_buffer
 
 # ----------------------------------------------------------------------------
 # Legalization
