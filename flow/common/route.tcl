@@ -68,7 +68,7 @@ proc route_in_detail {stage iterations} {
     -output_drc $stage_dir/reports/$stage.drc.rpt \
     -output_maze $stage_dir/reports/$stage.maze.log \
     -droute_end_iter $iterations \
-    -drc_report_iter_step 10 \
+    -drc_report_iter_step 1 \
     -verbose 1
 
   check_antennas -report_file $stage_dir/reports/$stage.antenna.rpt

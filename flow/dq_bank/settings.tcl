@@ -20,5 +20,9 @@ set repair_iterations   0
 # Routing stages
 # ----------------------------------------------------------------------------
 set layer_adjustment    0.10
-set router_iterations   64
+# The first pass caps the detailed router at six iterations: each took 16
+# to 26 minutes in B-RT-C, and three quarters of the markers after the
+# second lay within 40 um of the west edge, among the input registers
+# (two iterations on B-RT-C's global route, recorded with B-RT-D).
+set router_iterations   6
 set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
