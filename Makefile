@@ -65,19 +65,24 @@ PICTURE_LEFS = $(PICTURE_LEF)/asap7_tech_1x_201209.lef,$(PICTURE_LEF)/asap7sc7p5
                $(PICTURE_LEF)/asap7sc7p5t_28_R_1x_220121a.lef,$(PICTURE_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef,$\
                $(PICTURE_LEF)/fakeregfile_64x64.lef,$(PICTURE_LEF)/fakeregfile_128x64.lef
 
-# picture: database, PNG, width, height, further LEF files
+# picture: database, PNG, width, height, further LEF files, further klayout
+# options
 define picture
 	mkdir -p $(BUILD)/pictures doc/images
 	PICTURE_ODB=$(1) PICTURE_DEF=$(BUILD)/pictures/$(notdir $(2)).def \
 	  openroad -no_init -exit scripts/write_def.tcl > $(BUILD)/pictures/$(notdir $(2)).log 2>&1
 	klayout -zz -rd def_file=$(BUILD)/pictures/$(notdir $(2)).def -rd lefs=$(PICTURE_LEFS)$(5) \
-	  -rd out=$(2) -rd width=$(3) -rd height=$(4) -r scripts/layout_picture.py
+	  -rd out=$(2) -rd width=$(3) -rd height=$(4) $(6) -r scripts/layout_picture.py
 endef
 
-.PHONY: pictures
+.PHONY: pictures pictures-final
 pictures:
 	$(call picture,$(BUILD)/dq_cluster/6_place.odb,doc/images/dq_cluster_place.png,1600,400,)
 	$(call picture,$(BUILD)/dq_bank/full/6_place.odb,doc/images/dq_bank_place.png,900,600,$(COMMA)$(abspath $(BUILD)/dq_cluster/views/dq_cluster.lef))
+
+pictures-final:
+	$(call picture,$(BUILD)/dq_cluster/final.odb,doc/images/dq_cluster_final.png,1600,400,,-rd metals=1)
+	$(call picture,$(BUILD)/dq_bank/full/final.odb,doc/images/dq_bank_final.png,900,600,$(COMMA)$(abspath $(BUILD)/dq_cluster/views/dq_cluster.lef),-rd metals=1)
 
 COMMA := ,
 

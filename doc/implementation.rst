@@ -51,10 +51,15 @@ Clock trees
 
 The tree builder places SRAM clock pins on a tree of their own, which clocks
 them well ahead of the registers around them. Their pins are therefore taken
-off the clock net before the tree is built and hung on the nearest leaf
-buffer of the ungated register tree afterwards. Clock ports get a BUFx16f
-just inside the pin, so that the weak driver that sign-off puts on a port
-drives no long wire.
+off the clock net before the tree is built and hung on the ungated register
+tree afterwards. In the top they go on the nearest leaf buffer. In the
+partition each payload macro gets a BUFx4 of its own beside its clock pins,
+fed from the net that feeds the nearest leaf, so the macro's pin load stays
+off the leaf and the macro is clocked about one leaf earlier. Its write data
+come from lane registers behind clock gates, which the tree clocks earlier
+than the ungated leaves, and the macro needs 50 ps of hold. Clock ports get a
+BUFx16f just inside the pin, so that the weak driver that sign-off puts on a
+port drives no long wire.
 
 In the top, the partitions' clock pins are also held out of the tree. The
 partition's timing view gives the latency inside it as its clock tree path.
@@ -62,10 +67,20 @@ Each partition pin is hung on the tree node that arrives that much ahead of
 the mean latency of the top's registers, with nodes near the pin preferred.
 
 The SDC is read again once the tree exists, so that the port budgets count
-from the mean clock arrival at the registers. Timing repair after the tree
-is bounded by a move count (route_settings.tcl and the top's settings.tcl),
+from the mean clock arrival at the registers. Setup repair after the tree is
+bounded by a move count (route_settings.tcl and the top's settings.tcl),
 because each move costs seconds with propagated clocks and port delays that
-follow a register's clock pin.
+follow a register's clock pin. Hold repair after the tree runs in full in the
+partition: its pass over about 1,000 endpoints took about six minutes.
+
+The partition's floorplan puts a partial placement blockage of 35% over the
+payload macro row and its channels for global placement only, so that the
+logic of the west half is not spread among the macros, where its nets would
+cross the first macro on M6 alone. The detailed placer reads a partial
+blockage as a full one, so the placement stage removes it before
+legalisation. scan_en is constant in the functional SDC, and its case
+analysis is lifted for design repair, which otherwise leaves the net
+unbuffered.
 
 =====================
 Scan shift simulation

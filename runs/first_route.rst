@@ -29,9 +29,11 @@ C-RT-B    dq_cluster  8_1_grt   n/a        n/a       n/a       7,177     stopped
 C-RT-C    dq_cluster  8_route   -204.5     -109.8    -143.4    2,307     DRT-0255, see 6
 C-RT-D    dq_cluster  8_route   -233.0     -79.6     -191.3    1,688     DRT-0255, see 6
 C-RT-E    dq_cluster  8_route   -182.5     -85.1     -169.4    1,893     pins on tracks, see 6
+C-RT-F    dq_cluster  8_route   -145.1     -65.9     -22.3     0         stopped at 465 markers, 7 to 9
 B-RT-A    dq_bank     7_1_tree  -1,610.4   -848.5    -1,827.2  n/a       stopped, see 2
 B-RT-B    dq_bank     7_1_tree  -353.3     -114.2    -209.1    n/a       stopped, see 4
 B-RT-C    dq_bank     8_route   -621.7     -371.5    -322.9    345       in detailed route
+B-RT-D    dq_bank     8_route   -621.7     -371.5    -322.9    345       six router iterations, see 10
 ========  ==========  ========  =========  ========  ========  ========  ===========================
 
 Clock port and macro pins
@@ -157,3 +159,155 @@ Run        Iter 0     Iter 1     Iter 2     Iter 3
 C-RT-E     39,540     20,128     18,126     n/a
 B-RT-C     45,491     19,932     18,971     10,711
 =========  =========  =========  =========  =========
+
+Macro region
+============
+
+C-RT-E's global-route overflow lay wholly in the gcell columns at and just
+west of bank 0's macro (x = 120 to 130 um, 1,847 of 1,871), where a gcell
+over the macro holds eight M6 tracks and nothing else. A count of the nets
+whose pins lie on both sides of x = 121 um gave 1,072, falling to 458 at
+x = 190 um. Only 122 of them reach a macro pin (the write data of banks 1
+and 2); the rest join logic placed west of the macro to logic that global
+placement had spread into the channels and over the macros (812 um2 of cells
+in the macro region, against 2,419 um2 in the west half). The logic inside
+the region was mostly queue entries and unnamed gates of the west half, not
+the read-data path.
+
+C-RT-F (commit 82a7f14) gives the region, from the first pin keep-out to the
+last macro's halo, a partial placement blockage of 35% for global placement.
+The region then held 285 um2 of cells. The first try stopped in legalisation,
+since the detailed placer reads a partial blockage as a full one::
+
+   [ERROR DPL-0036] Detailed placement failed.
+
+(805 cells that global placement had put in the region), so the placement
+stage now removes the blockage before legalisation. Global route then
+reported no overflow, and the wirelength fell from 395,254 to 355,377 um::
+
+   M2              232541        138053           59.37%             0 /  0 /  0
+   M4              227030        111135           48.95%             0 /  0 /  0
+   M6              180188         96627           53.63%             0 /  0 /  0
+   Total          1169221        505689           43.25%             0 /  0 /  0
+
+The same run buffers scan_en. In C-RT-E the port drove 2,166 scan flop and
+clock gate pins itself (DRT-0120 named the net), because the functional SDC
+holds it at 0 and repair_design leaves a constant net alone. The placement
+stage lifts the case analysis for repair_design only; the port now drives
+seven buffers.
+
+Hold and the macro clocks
+=========================
+
+A session on C-RT-E's tree stage ran hold repair over 1,009 endpoints in about
+six minutes (1,432 buffers, hold from -114.7 to -97.1 ps), so hold repair
+after the tree costs far less than setup repair. What it could not mend was
+the payload macros' write data::
+
+   202.2 ^ g_lane[3].lane_uop[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   255.1 v g_bank[3].u_payload.u_macro/wdata_in[4] (fakeregfile_64x64)
+   315.1 ^ g_bank[3].u_payload.u_macro/wclk (fakeregfile_64x64)
+    50.0  369.8   library hold time
+  -114.7   slack (VIOLATED)
+
+The lane register sits behind a clock gate, which the tree clocks about
+113 ps ahead of the ungated leaf that carried the macro, and that leaf took
+67 ps at FF under the macro's clock pins. The setup slack of the same path is
++1,061.5 ps. Hanging the macro pins on the net above the leaf instead loaded
+that net to 129.3 fF and 156.6 ps of slew and worsened setup at the tree stage
+to -136.6 ps, so that try was stopped. C-RT-F gives each macro a BUFx4 of its
+own beside its clock pins, fed from the net above its nearest leaf, and runs
+hold repair after the tree in full: 3,806 hold buffers, hold +10.0 ps at the
+tree stage (margin 12 ps) and -22.3 ps at global route. Cell area rose from
+3,448.7 to 3,726.5 um2 (utilization 58.5%).
+
+Setup after the tree is the open item. At global route the worst path runs
+from one queue entry to another, both behind clock gates, with the launch
+clock 135 ps later than the capture clock::
+
+   550.5 ^ u_queue.g_entry[20].stored_valid$_SDFF_PN0_/CLK
+  1665.1 ^ u_queue.g_entry[4].stored_entry[29]$_DFF_P_/CLK
+  -145.1   slack (VIOLATED)
+
+The tree builder's latency balancing inserted 62 delay buffers, in chains of
+up to twelve ahead of the clock gates, and the chains differ from gate to
+gate. The placed data met setup with ideal clocks (-6.1 ps), so the tree's
+skew between gated branches, not the logic, sets the setup figure.
+
+Four tree-stage sessions on C-RT-F's placed database, outside the flow,
+looked for the cause. The figures are at the tree stage, with placement
+parasitics, and the latencies are the latest arrival at the 2,124 register
+and macro clock pins at SS.
+
+==========================================  =====  ======  ======  ==========
+Tree variant                                Delay  Setup   Hold    Latency
+                                            bufs   (ps)    (ps)    (ps)
+==========================================  =====  ======  ======  ==========
+As C-RT-F                                   62     -96.2   -97.2   345 to 539
+-delay_buffer_derate 0.0                    62     -96.2   -97.2   same
+-balance_levels                             62     -96.2   -97.2   same
+C-RT-F with the delay buffers removed       0      -245.6  -297.5  218 to 541
+Clock gates sized to ICGx2 before the tree  46     -92.0   -80.0   295 to 475
+Clock gates sized to ICGx4 before the tree  36     -90.3   -83.1   279 to 459
+==========================================  =====  ======  ======  ==========
+
+Neither option of the tree builder changes its latency balancing. Without
+the balancing the spread doubles. Stronger clock gates cut the latency by up
+to 100 ps but leave the spread of about 180 ps and the setup figure within
+6 ps, so the spread comes from the balancing itself, not from the gates'
+drive. The next pass needs its own balancing of the gated branches.
+
+Detailed route of C-RT-F
+========================
+
+With no global-route overflow, C-RT-F's detailed route had 34,469 markers
+after its first iteration and 15,021 after its second (C-RT-E: 39,540 and
+20,128). They no longer gather at the macros but lie over the west half,
+where the cells stand densest, mostly end-of-line keep-outs and shorts on
+M2::
+
+   4929 Lef58EolKeepOut M2
+   1513 Short M2
+   1493 Lef58EolKeepOut M4
+   1244 Lef58EolKeepOut M3
+   1176 Lef58SpacingEndOfLine M2
+
+The counts after each of its eleven iterations were 34,469, 15,021, 13,646,
+3,476, 1,911, 1,294, 1,028, 861, 648, 582 and 465. After the ninth, 556 of
+the 582 markers lay in one patch of 9 x 10 um at the west edge (x = 5 to
+14 um, y = 27 to 37 um), whose cells filled 95% of its area against about
+60% elsewhere. 293 of its 874 cells were hold buffers (BUFx2), nearly all in
+chains from the crossbar input ports to the lane registers, whose minimum
+input delay of 0 ps at the mean clock arrival the specification's port
+budget sets. The route was stopped there and the flow changed for run
+C-RT-G: hold repair may use the HB delay cells, which the platform's
+restriction on xp cells otherwise bars, the new hold cells get one site of
+padding on each side for legalisation, and the router stops after at most
+24 iterations.
+
+Top detailed route
+==================
+
+Two router iterations on B-RT-C's global route, in a session of their own,
+left 19,932 markers, of which 14,944 lay within 40 um of the west edge, among
+the input registers and the head queue next to the rename pins (B-RT-C's
+global-route overflow was there too). They are local: end-of-line keep-outs,
+shorts and spacing on M2 to M4::
+
+   4143 Lef58EolKeepOut M2
+   2248 Lef58EolKeepOut M4
+   2144 Short M2
+   1704 Lef58EolKeepOut M3
+   1483 Metal Spacing M3
+
+A hold path of B-RT-C's global route shows a second item of the top's tree: a
+leaf net of a head-queue entry spans about 100 um from y = 120 to 218 um, on
+M2 and M3 (the router keeps the clock layers for the tree's upper nets), and
+its last clock pin sees 886.5 ps of slew and 294.9 ps of wire delay. The
+entry's registers stand along the whole west edge, beside their rename pins.
+
+Each router iteration of the top took 16 to 26 minutes on six threads in
+B-RT-C, so B-RT-D, the top's pass in this record, stops the router after six
+iterations on B-RT-C's global route, to give a routed database, GDS and a
+sign-off report. Its markers are given below when it ends. The west strip's
+density and the head-queue leaves are the items of the top's next placement.

@@ -17,12 +17,14 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
 
-# Cell boundaries and macro outlines only, so the floorplan reads at a glance
+# Cell boundaries and macro outlines only, so the floorplan reads at a glance,
+# or every layer when the caller passes metals=1 (routed pictures)
+show_all = "metals" in globals() and metals == "1"
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     name = properties.source_name or ""
-    properties.visible = name in ("OUTLINE", "") or properties.source_layer in (235,)
+    properties.visible = show_all or name in ("OUTLINE", "") or properties.source_layer in (235,)
     view.set_layer_properties(layer, properties)
     layer.next()
 

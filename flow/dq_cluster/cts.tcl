@@ -27,7 +27,19 @@ if {$repair_iterations > 0} {
   repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations -skip_last_gasp
 }
 if {$hold_repair} {
+  # The HB delay cells are freed for hold repair only: in C-RT-F the repair
+  # strung 3,806 BUFx2 cells, 293 of them on the crossbar inputs in one
+  # 9 x 10 um patch at 95% density, where 556 of the router's 582 markers
+  # after nine iterations lay. The new cells are padded so that legalisation
+  # spreads them.
+  unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  apply_cell_restrictions
+  set hold_cells [get_cells -quiet hold*]
+  if {[llength $hold_cells] > 0} {
+    set_placement_padding -instances $hold_cells -left $hold_cell_padding -right $hold_cell_padding
+  }
+  puts "hold cells [llength $hold_cells]"
 }
 
 detailed_placement

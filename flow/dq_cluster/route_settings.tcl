@@ -12,6 +12,8 @@ set repair_iterations   0
 # Hold repair after the tree: a pass over 1,009 endpoints took about 6
 # minutes on C-RT-E's tree stage, so it runs in full.
 set hold_repair         1
+set hold_delay_cells    {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+set hold_cell_padding   1
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -28,5 +30,7 @@ set macro_clock_buffer  BUFx4_ASAP7_75t_L
 # Routing stages
 # ----------------------------------------------------------------------------
 set layer_adjustment    0.10
-set router_iterations   64
+# C-RT-F's router fell from 34,469 markers to 582 in nine iterations and
+# then worked on one dense patch; the cap keeps a stalled route bounded.
+set router_iterations   24
 set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
