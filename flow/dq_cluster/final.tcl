@@ -10,6 +10,13 @@ source flow/dq_cluster/route_settings.tcl
 set ::clock_tree_built 1
 open_stage 8_route
 
-finish_layout $fill_cells
+# The fill list names the RVT fillers. Gaps beside LVT and SLVT cells need
+# fillers of the same threshold voltage (DPL-0050, no fillers found for
+# LVTN, in C-RT-G), so each filler is taken in all three.
+set fill_masters {}
+foreach cell $fill_cells {
+  foreach vt {R L SL} { lappend fill_masters [regsub {_R$} $cell _$vt] }
+}
+finish_layout $fill_masters
 write_final_views final
 report_extracted_timing final
