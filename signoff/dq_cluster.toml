@@ -104,3 +104,13 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# The partition has no reset synchroniser or other test bypass, so scan_mode
+# is a port of its interface that nothing inside reads.
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "no test bypass inside the partition; the port keeps the partition interface of the plan"
