@@ -1340,6 +1340,60 @@ module dq_bank_tb;
     write_ctrl(CTRL_RESET);
   endtask
 
+  // Class 0 fills the queue without credits, so the oldest class 2 entry
+  // lands at entry 29. A core reset first restarts the class 2 sequence
+  // count, and the groups below carry it well past the guard window, so a
+  // wrong oldest number for that entry holds class 2 back.
+  task automatic rule_guard_oldest_at_tail();
+    longint base;
+    int     count;
+    note("rule guard oldest at tail");
+    drain("before the oldest entry at the tail");
+    write_ctrl(32'h0000_0101);
+    random_phase();
+    core_reset(RESET_MIN_NS);
+    recover("rst_n before the oldest entry at the tail");
+    schedule_all(PROMPT, 0, 0);
+    for (int i = 0; i < 5; i++) begin
+      push_classes(8, 2, 2, 2, 2, 2, 2, 2, 2);
+    end
+    wait_quiet(12, 400, "class 2 through cluster 0");
+    hang_check = 1'b0;
+    spend_credits(0, 0);
+    spend_credits(0, 2);
+
+    // Queue of class 0
+    for (int i = 0; i < ROOM_LIMIT / 4; i++) begin
+      push_classes(4, 0, 0, 0, 0);
+    end
+    wait_quiet(20, 400, "filling cluster 0 with class 0");
+    base = u_scoreboard.accepted_uops;
+    push_classes(4, 0, 2, 2, 2);
+    wait_quiet(20, 400, "class 2 behind the class 0 queue");
+    if (u_scoreboard.pending() != longint'(ROOM_LIMIT + 4)) begin
+      fail($sformatf("cluster 0 holds %0d micro-ops of classes without credits, expected %0d",
+                     u_scoreboard.pending(), ROOM_LIMIT + 4));
+    end
+
+    // Class 2 released alone
+    schedule(0, 2, PROMPT, 0, 0);
+    count = 0;
+    while (count < 60 && u_scoreboard.pending_by_class[2] > 0) begin
+      step(1);
+      count++;
+    end
+    for (int i = 1; i < 4; i++) begin
+      if (u_scoreboard.inserted_at(base + i) < 0) begin
+        fail($sformatf("class 2 micro-op %0d behind %0d held class 0 entries is not inserted %0d cycles after its credits return",
+                       i, ROOM_LIMIT + 1, count));
+      end
+    end
+    schedule(0, 0, PROMPT, 0, 0);
+    hang_check = 1'b1;
+    drain("oldest entry at the tail");
+    write_ctrl(CTRL_RESET);
+  endtask
+
   task automatic test_rules();
     rule_scheduler_order();
     rule_share_window();
@@ -1349,6 +1403,7 @@ module dq_bank_tb;
       rule_bank_order(k, 0, 1);
       rule_bank_order(k, 3, 2);
     end
+    rule_guard_oldest_at_tail();
   endtask
 
   // ==========================================================================
