@@ -30,10 +30,11 @@ C-RT-C    dq_cluster  8_route   -204.5     -109.8    -143.4    2,307     DRT-025
 C-RT-D    dq_cluster  8_route   -233.0     -79.6     -191.3    1,688     DRT-0255, see 6
 C-RT-E    dq_cluster  8_route   -182.5     -85.1     -169.4    1,893     pins on tracks, see 6
 C-RT-F    dq_cluster  8_route   -145.1     -65.9     -22.3     0         stopped at 465 markers, 7 to 9
+C-RT-G    dq_cluster  final     -342.3     -297.0    -33.9     0         routed, 0 markers, see 10
 B-RT-A    dq_bank     7_1_tree  -1,610.4   -848.5    -1,827.2  n/a       stopped, see 2
 B-RT-B    dq_bank     7_1_tree  -353.3     -114.2    -209.1    n/a       stopped, see 4
 B-RT-C    dq_bank     8_route   -621.7     -371.5    -322.9    345       in detailed route
-B-RT-D    dq_bank     8_route   -621.7     -371.5    -322.9    345       six router iterations, see 10
+B-RT-D    dq_bank     8_route   -621.7     -371.5    -322.9    345       seven router iterations, see 11
 ========  ==========  ========  =========  ========  ========  ========  ===========================
 
 Clock port and macro pins
@@ -284,6 +285,68 @@ C-RT-G: hold repair may use the HB delay cells, which the platform's
 restriction on xp cells otherwise bars, the new hold cells get one site of
 padding on each side for legalisation, and the router stops after at most
 24 iterations.
+
+Partition route and sign-off (C-RT-G)
+=====================================
+
+C-RT-G (flow at 4703e24, fill at 58097bc) repairs hold with the HB delay
+cells and pads the new cells. Hold repair inserted 1,407 cells in place of
+3,806 (hold +10.8 ps at the tree stage), and cell area fell from 3,726.5 to
+3,592.7 um2. Setup at the tree stage came out at -128.5 ps against -93.5 ps
+in C-RT-F. Global route had no overflow (wirelength 342,131 um, setup
+-163.3 ps, hold -23.0 ps). The router's markers after each iteration were:
+
+   30,312  12,070  11,271  1,890  666  289  208  163  82  43  27  27  4  3  3  3  0
+
+It ended clean after its seventeenth iteration (58 minutes on eight threads),
+with no antenna violation. The final stage first stopped in filler placement::
+
+   [ERROR DPL-0050] No fillers found for LVTN.
+
+since the fill list named only the RVT fillers; it now takes each filler in
+all three threshold voltages. With the flow's own extraction the final
+database reads setup -342.3 ps and hold -33.9 ps. The worst setup path
+starts behind lane 3's clock gate, whose output drives a long wire::
+
+   377.1 ^ g_lane[3].u_lane_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)   slew 395.9 ps
+   571.7 ^ g_lane[3].lane_age[2]$_DFF_P_/CLK
+  -342.3   slack (VIOLATED)
+
+The clock gates stand where placement put them, beside their enable logic,
+and the tree builder starts each gated branch at its sinks' centre. Placing
+each gate at its registers' centre before the tree is the first item of the
+next pass, with the balancing of the gated branches.
+
+The first whole sign-off run of the partition (signoff run
+signoff/dq_cluster.toml at 58097bc, all checks, func and shift, SS, TT and
+FF) passes lock, design, bench, coverage, gatesim, size, equiv, rtl,
+structure (with scan_mode under [[allow]]), crossings, placement, macros,
+grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc,
+constrained and exceptions. It fails these:
+
+==========  ==============================================================
+Check       Finding
+==========  ==============================================================
+slack       setup -342.3 ps at SS (1,073 of 4,597 endpoints; +128.2 ps at
+            TT, +205.3 ps at FF); hold -46.7 ps at SS, -34.8 ps at TT,
+            -33.9 ps at FF on lane register SI pins; output setup
+            -12.8 ps at pick_valid[1]
+clocks      port skew 93.5 ps (at most 62.5 ps) at 2 of 1,008 port
+            registers; clock slew 114.9 ps (at most 60 ps) at TT on 11
+            clock pins behind lane 3's gate
+electrical  30 pins over the 320 ps slew limit at SS (worst 415.2 ps); 7
+            input ports reach logic with no buffer
+mutants     25 of 30 mutants over all modules caught (83.3%, at least 85%);
+            a bench case added in 235a721 raised it to 26 of 30 (86.7%)
+            in a run of the bench and mutants checks alone
+record      no row in runs/signoff.csv
+==========  ==============================================================
+
+Its figures: drc 0 violations of 258 rules, lvs matched (the kit has no LVS
+deck, so signoff traces metal and vias to the cells' pins), static drop
+0.49% of VDD (3.44 mV, limit 0.5%) at bank 0's macro, power 27.16 mW on the
+workload at TT, of which 22.64 mW in the payload macros, wirelength
+291,679 um, utilisation 57.5%.
 
 Top detailed route
 ==================

@@ -40,6 +40,8 @@ C-RT-B    dq_cluster  c8bd9a4      32     8_1_grt   n/a          n/a       n/a  
 C-RT-C    dq_cluster  c8bd9a4      32     8_1_grt   -204.5       -109843   -143.4    2307      3525
 C-RT-D    dq_cluster  c8bd9a4      32     8_1_grt   -233.0       -79582    -191.3    1688      3500
 C-RT-E    dq_cluster  c8bd9a4      32     8_1_grt   -182.5       -85078    -169.4    1893      3523
+C-RT-F    dq_cluster  c8bd9a4      32     8_1_grt   -145.1       -65917    -22.3     0         3727
+C-RT-G    dq_cluster  c8bd9a4      32     final     -342.3       -296952   -33.9     0         3593
 B-RT-A    dq_bank     c8bd9a4      32     7_1_tree  -1610.4      -848479   -1827.2   n/a       6449
 B-RT-B    dq_bank     c8bd9a4      32     7_1_tree  -353.3       -114246   -209.1    n/a       6452
 B-RT-C    dq_bank     c8bd9a4      32     8_1_grt   -621.7       -371482   -322.9    345       6486
@@ -50,4 +52,4 @@ The records that follow explain the runs that decided something.
 * Queue depth from the first synthesis (C-SYN): cluster_depth.rst
 * Partition placement at 1.25 ns (C-PL-A to C-PL-E): cluster_placement.rst
 * Top placement with the partition views (B-PL-A, B-PL-B): bank_placement.rst
-* First clock trees and routes (C-RT-A to C-RT-E, B-RT-A to B-RT-C): first_route.rst
+* First clock trees and routes (C-RT-A to C-RT-G, B-RT-A to B-RT-D): first_route.rst
