@@ -34,7 +34,7 @@ C-RT-G    dq_cluster  final     -342.3     -297.0    -33.9     0         routed,
 B-RT-A    dq_bank     7_1_tree  -1,610.4   -848.5    -1,827.2  n/a       stopped, see 2
 B-RT-B    dq_bank     7_1_tree  -353.3     -114.2    -209.1    n/a       stopped, see 4
 B-RT-C    dq_bank     8_route   -621.7     -371.5    -322.9    345       in detailed route
-B-RT-D    dq_bank     8_route   -621.7     -371.5    -322.9    345       seven router iterations, see 11
+B-RT-D    dq_bank     final     -730.8     -412.3    -303.2    345       8,612 markers, see 11
 ========  ==========  ========  =========  ========  ========  ========  ===========================
 
 Clock port and macro pins
@@ -370,7 +370,51 @@ its last clock pin sees 886.5 ps of slew and 294.9 ps of wire delay. The
 entry's registers stand along the whole west edge, beside their rename pins.
 
 Each router iteration of the top took 16 to 26 minutes on six threads in
-B-RT-C, so B-RT-D, the top's pass in this record, stops the router after six
-iterations on B-RT-C's global route, to give a routed database, GDS and a
-sign-off report. Its markers are given below when it ends. The west strip's
-density and the head-queue leaves are the items of the top's next placement.
+B-RT-C, so B-RT-D, the top's pass in this record, stops the router at
+iteration 6 (seven passes) on B-RT-C's global route, to give a routed
+database, GDS and a sign-off report. The router's markers after each pass were 45,491, 19,932,
+18,971, 10,711, 9,708, 8,988 and 8,612, each pass taking 20 to 32 minutes on
+seven threads. The final stage read the partition's final views (C-RT-G): the
+flow's own extraction gives setup -730.8 ps and hold -303.2 ps. The west
+strip's density and the head-queue leaves are the items of the top's next
+placement.
+
+The first whole sign-off run of the top (signoff run signoff/dq_bank.toml,
+outline full) passes lock, design, bench, coverage, mutants (30 of 30 and 19
+of 20), size, crossings, equiv, rtl, gatesim, placement, grid, antenna,
+power, parasitics, corners, sdc, constrained and exceptions. It fails these:
+
+==========  ==============================================================
+Check       Finding
+==========  ==============================================================
+structure   18 unread inputs not under [[allow]] (low APB address bits and
+            upper write-data bits)
+macros      the partition's abstract that the top was routed on (tree
+            stage) differs from the final one in 12 places
+routing     rules pass 4 of 38 items: end-of-line keep-outs on M2 to M4
+            (1,224, 786, 1,120), cut spacing on V3 to V6 (513), cut
+            shorts (106), mostly in the west input strip
+lvs         237 shorts from the unfinished route
+drc         806 violations of the kit's deck (M4 spacing 310 and 80, M4
+            bends 102, M5 spacing 106, M6 spacing 54 and others), all in
+            the west input strip
+ir          6.71% on VSS and 6.20% on VDD (limit 1.5%), worst over
+            u_cluster0 and u_cluster1 at x = 214.5 um; the cause is not
+            traced yet
+slack       setup -730.8 ps at SS (2,176 of 12,104 endpoints), -143.4 ps
+            at TT; hold -410.1 ps at SS, -303.2 ps at FF; minimum pulse
+            width -270.2 ps at 13 clock pins
+clocks      port skew 392.6 ps at SS (at most 62.5 ps); clock slew
+            840.8 ps at TT on 671 of 5,024 clock pins
+electrical  2,328 pins over the slew limit at SS, worst 17.53 ns at the
+            APB reset synchroniser's first stage; up to 38 pins over the
+            capacitance limit
+levels      the partition has no passing whole run
+record      no row in runs/signoff.csv
+==========  ==============================================================
+
+Flat timing (make flat-timing, both netlists and signoff's SPEF of each
+level) agrees with the top's worst setup path (-730.8 ps). Across the
+partition boundary it reads -348.0 ps at SS where the top with the
+partition's timing view reads -271.9 ps, so the view is 76 ps optimistic on
+the pick outputs; crossing hold is +10.4 ps at FF in both.

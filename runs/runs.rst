@@ -45,6 +45,7 @@ C-RT-G    dq_cluster  c8bd9a4      32     final     -342.3       -296952   -33.9
 B-RT-A    dq_bank     c8bd9a4      32     7_1_tree  -1610.4      -848479   -1827.2   n/a       6449
 B-RT-B    dq_bank     c8bd9a4      32     7_1_tree  -353.3       -114246   -209.1    n/a       6452
 B-RT-C    dq_bank     c8bd9a4      32     8_1_grt   -621.7       -371482   -322.9    345       6486
+B-RT-D    dq_bank     c8bd9a4      32     final     -730.8       -412338   -303.2    345       6486
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========
 
 The records that follow explain the runs that decided something.

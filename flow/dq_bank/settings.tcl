@@ -20,9 +20,10 @@ set repair_iterations   0
 # Routing stages
 # ----------------------------------------------------------------------------
 set layer_adjustment    0.10
-# The first pass caps the detailed router at six iterations: each took 16
-# to 26 minutes in B-RT-C, and three quarters of the markers after the
-# second lay within 40 um of the west edge, among the input registers
-# (two iterations on B-RT-C's global route, recorded with B-RT-D).
+# The first pass stops the detailed router at iteration 6, its seventh
+# pass. Each pass took 16 to 26 minutes in B-RT-C, and three quarters of
+# the markers after the second lay within 40 um of the west edge, among
+# the input registers (two passes on B-RT-C's global route, recorded with
+# B-RT-D).
 set router_iterations   6
 set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
