@@ -235,7 +235,7 @@ up to twelve ahead of the clock gates, and the chains differ from gate to
 gate. The placed data met setup with ideal clocks (-6.1 ps), so the tree's
 skew between gated branches, not the logic, sets the setup figure.
 
-Four tree-stage sessions on C-RT-F's placed database, outside the flow,
+Tree-stage sessions on the placed database of C-RT-F (also C-RT-G's), outside the flow,
 looked for the cause. The figures are at the tree stage, with placement
 parasitics, and the latencies are the latest arrival at the 2,124 register
 and macro clock pins at SS.
@@ -250,13 +250,19 @@ As C-RT-F                                   62     -96.2   -97.2   345 to 539
 C-RT-F with the delay buffers removed       0      -245.6  -297.5  218 to 541
 Clock gates sized to ICGx2 before the tree  46     -92.0   -80.0   295 to 475
 Clock gates sized to ICGx4 before the tree  36     -90.3   -83.1   279 to 459
+Clock gates moved to their registers'       54     -72.5   -69.8   412 to 508
+centre before the tree
 ==========================================  =====  ======  ======  ==========
 
 Neither option of the tree builder changes its latency balancing. Without
 the balancing the spread doubles. Stronger clock gates cut the latency by up
 to 100 ps but leave the spread of about 180 ps and the setup figure within
-6 ps, so the spread comes from the balancing itself, not from the gates'
-drive. The next pass needs its own balancing of the gated branches.
+6 ps. Moving each of the 45 clock gates to the centre of its registers
+before the tree (then legalising) halves the spread to 96 ps and improves
+setup by 24 ps and hold by 27 ps at the tree stage: the builder starts each
+gated branch at its sinks' centre, and a gate left beside its enable logic
+drives a long wire to it. That session ran after C-RT-G, on the same placed
+database, outside the flow; the change is the first item of the next pass.
 
 Detailed route of C-RT-F
 ========================
