@@ -394,7 +394,8 @@ power, parasitics, corners, sdc, constrained and exceptions. It fails these:
 Check       Finding
 ==========  ==============================================================
 structure   18 unread inputs not under [[allow]] (low APB address bits and
-            upper write-data bits)
+            upper write-data bits); they are now under [[allow]], and
+            structure passes in a run of its own
 macros      the partition's abstract that the top was routed on (tree
             stage) differs from the final one in 12 places
 routing     rules pass 4 of 38 items: end-of-line keep-outs on M2 to M4
