@@ -26,12 +26,12 @@ items; its mutants check, short of the bar in that run, passes since a bench cas
 router stopped after seven passes, so it still carries router markers, and it misses timing by
 far more. **Neither level is signed off.** Figures come from the runs named in each row
 (runs/runs.rst, runs/first_route.rst); the flow is that of commit `58097bc`. The partition's
-sign-off run read the files of `58097bc` and the top's those of `c20bdc9`, while the bench case was
-being written; CI passed the bench, coverage and mutants checks again at `5394e38`. The RTL is frozen at `4b286e4`
-(Tsodilo-DQ Specification, section on the RTL freeze). CI (`make ci`) passed on a clean clone of
-`5394e38` in about 22 minutes; the commits after it change records, documents and pending rows
-only. `make signoff` has not yet been run through from a clean checkout: in this pass the top's
-stages after placement were run from the databases of earlier runs.
+sign-off run read the files of `58097bc` and the top's those of `c20bdc9`, while a bench case was
+being written; CI passed the bench, coverage and mutants checks again with it. The RTL is frozen
+at `4b286e4` (Tsodilo-DQ Specification, section on the RTL freeze). CI (`make ci`) passed on a
+clean clone of `cd14c86` in 20 minutes; the commit after it changes this file only. `make signoff`
+has not yet been run through from a clean checkout: in this pass the top's stages after placement
+were run from the databases of earlier runs.
 
 ![Routed partition: the payload macros in one row in the east half, with their pin
 keep-outs](doc/images/dq_cluster_final.png)
@@ -96,7 +96,7 @@ from placement. `make signoff` builds both levels to GDS, runs `signoff` on each
 project's own checks (`make -k signoff` runs every step even when one fails). Other targets:
 `make bench`, `make cluster-final`, `make cluster-gds`, `make cluster-views`, `make bank-final`,
 `make bank-gds`, `make scan-sim`, `make flat-timing`, `make targets`, `make bump-sources`,
-`make pictures`, `make model`.
+`make pictures`, `make pictures-final`, `make model`.
 
 The project needs the tools of the `chip` machine image (OpenROAD, OpenROAD-flow-scripts,
 Yosys with read_slang, Verilator, Icarus Verilog, KLayout) and the sign-off command `signoff`,
