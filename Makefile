@@ -40,22 +40,39 @@ ci-early: cluster-place cluster-early-views
 # ----------------------------------------------------------------------------
 # Both levels are built to GDS and signed off, the partition first, since
 # the top's levels check reads the partition's run. The project's own checks
-# follow on the final netlists and databases. make -k signoff runs every
-# step even when an earlier one fails.
+# follow on the final netlists and databases. Each sign-off run and each
+# script leaves its exit status in build/signoff, so that a failing level
+# does not stop the next one from being built and run (an order-only
+# prerequisite that fails stops its dependents even under make -k); the
+# signoff target then fails unless every status is 0, and a status that is
+# missing fails too.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS = dq_cluster dq_bank scan-sim flat-timing targets
 
 .PHONY: signoff signoff-cluster signoff-bank signoff-scripts
 signoff: signoff-cluster signoff-bank signoff-scripts
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  file=$(SIGNOFF_OUT)/$$step.status; \
+	  if [ ! -s $$file ]; then echo "$$step: no exit status"; failed=1; \
+	  elif [ "$$(cat $$file)" != 0 ]; then echo "$$step: exit status $$(cat $$file)"; failed=1; \
+	  else echo "$$step: exit status 0"; fi; \
+	done; exit $$failed
 
 signoff-cluster: cluster-gds cluster-views
-	signoff run signoff/dq_cluster.toml -j $(SIGNOFF_JOBS)
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_OUT)/dq_cluster.status
+	signoff run signoff/dq_cluster.toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_OUT)/dq_cluster.status
 
 signoff-bank: bank-gds | signoff-cluster
-	signoff run signoff/dq_bank.toml -j $(SIGNOFF_JOBS)
+	rm -f $(SIGNOFF_OUT)/dq_bank.status
+	signoff run signoff/dq_bank.toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_OUT)/dq_bank.status
 
 signoff-scripts: | signoff-bank
-	$(MAKE) scan-sim CLUSTER_SCAN_ODB=$(BUILD)/dq_cluster/final.odb BANK_SCAN_ODB=$(BUILD)/dq_bank/full/final.odb
-	$(MAKE) flat-timing targets
+	rm -f $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .status,scan-sim flat-timing targets))
+	$(MAKE) scan-sim CLUSTER_SCAN_ODB=$(BUILD)/dq_cluster/final.odb BANK_SCAN_ODB=$(BUILD)/dq_bank/full/final.odb; \
+	  echo $$? > $(SIGNOFF_OUT)/scan-sim.status
+	$(MAKE) flat-timing; echo $$? > $(SIGNOFF_OUT)/flat-timing.status
+	$(MAKE) targets; echo $$? > $(SIGNOFF_OUT)/targets.status
 
 # ----------------------------------------------------------------------------
 # Layout pictures

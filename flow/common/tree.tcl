@@ -144,6 +144,51 @@ proc macro_clock_buffer {macro leaf_output cell x y} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Global placement puts a clock gate by its enable logic, and the gated
+# branch's wire then runs from there to registers that may stand far off:
+# after C-RT-G, g_lane[3]'s gate drove its registers through 395.9 ps of
+# slew, and the tree balanced the late gated branches with delay buffers.
+# Each gate of the given masters is moved to the centre of its output's
+# sinks before the tree is built; the detailed placer then legalises it.
+# In a tree-stage session on C-RT-G's placement this cut the spread of the
+# registers' clock latency from 194 to 96 ps.
+proc place_clock_gates_at_sinks {pattern} {
+  set moved 0
+  set distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match $pattern [$master getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set box [[$load getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+      incr sinks
+    }
+    if {$sinks == 0} continue
+    set x [expr {$sum_x / $sinks - [$master getWidth] / 2}]
+    set y [expr {$sum_y / $sinks - [$master getHeight] / 2}]
+    set box [$inst getBBox]
+    set distance [expr {$distance + abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  if {$moved == 0} {
+    utl::error FLW 23 "no clock gate of master $pattern was found"
+  }
+  puts [format "figure clock_gates_moved %d mean_move_um %.1f" $moved \
+    [expr {[ord::dbu_to_microns $distance] / $moved}]]
+}
+
+# ----------------------------------------------------------------------------
 # Clock port buffers
 # ----------------------------------------------------------------------------
 # The tree's root buffer lands amid its sinks, far from the pin, and the

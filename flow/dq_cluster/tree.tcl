@@ -15,6 +15,9 @@ set_routing_layers -clock  $clock_layer_bottom-$routing_layer_top
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+place_clock_gates_at_sinks ICG*
+detailed_placement
+
 set macro_clocks [detach_macro_clocks $macro_master {wclk rclk}]
 buffer_clock_port clk BUFx16f_ASAP7_75t_$vt_tag
 
