@@ -31,6 +31,13 @@ clock_tree_synthesis \
 
 attach_macro_clocks $macro_clocks $macro_clock_buffer
 
+# After the tree each gate drives only its branch's root buffer, which the
+# builder puts at the centre of the branch. The gate goes beside it, so that
+# the strong leaf buffer above drives the long wire instead of the gate: at
+# the clean run's global route, g_lane[3]'s ICGx1 drove 19.6 fF to its root
+# buffer with 306 ps of slew.
+place_clock_gates_at_sinks ICG*
+
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
