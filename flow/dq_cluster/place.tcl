@@ -33,6 +33,13 @@ estimate_parasitics -placement
 # gate pins itself. Its case analysis is lifted for the design repair only,
 # so that the net gets a buffer tree for its slew and capacitance limits.
 unset_case_analysis [get_ports scan_en]
+
+# Every input port gets a buffer of its own. Without one, in the clean build
+# of 36f3f7a, ten inputs (crd_return[0], [1], [2], [10], [11] and others) met
+# logic directly, which signoff's electrical check fails (port_buffers), and
+# the top's net then ran on into the partition's logic. The clock port has
+# the tree's own buffer, and scan_en is buffered by repair_design below.
+buffer_ports -inputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
