@@ -21,6 +21,16 @@ if {$repair_iterations > 0} {
   repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations -skip_last_gasp
   repair_timing -hold  -hold_margin  $hold_margin  -max_iterations $repair_iterations -max_buffer_percent 30
 }
+if {$hold_repair} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  set_dont_use $::env(DONT_USE_CELLS)
+  set hold_cells [get_cells -quiet hold*]
+  if {[llength $hold_cells] > 0 && $hold_cell_padding > 0} {
+    set_placement_padding -instances $hold_cells -left $hold_cell_padding -right $hold_cell_padding
+  }
+  puts "figure hold_cells [llength $hold_cells]"
+}
 
 detailed_placement
 optimize_mirroring

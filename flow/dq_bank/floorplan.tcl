@@ -196,7 +196,7 @@ while 1 {
   set partition_x [snap_down [expr {$width - $strip_minimum - $partition_width}] $block_x_step]
   set logic_width [expr {$partition_x - $partition_halo - $core_margin}]
   set logic_area [expr {$logic_width * $core_height}]
-  set width_needed [expr {$input_band + 2 * ($macro_halo + $buffer_width) + 2 * $macro_channel + $crossbar_depth + $macro_halo}]
+  set width_needed [expr {$input_band + 2 * ($macro_halo + $buffer_width) + 3 * $macro_channel + $crossbar_depth + $macro_halo}]
   if {$buffer_area + $cell_area / $logic_utilization <= $logic_area && $width_needed <= $logic_width} {
     break
   }
@@ -230,8 +230,8 @@ foreach inst $partitions {
 # separates the second. Lanes 2r and 2r+1 share row r from the north, next
 # to their rename pins. Channels keep rows long enough for taps.
 set column_x [list \
-  [snap_up [expr {$core_margin + $input_band + $macro_halo}] $block_x_step] \
-  [snap_up [expr {$core_margin + $input_band + 2 * $macro_halo + $buffer_width + $macro_channel}] $block_x_step]]
+  [snap_up [expr {$core_margin + $input_band + $macro_channel + $macro_halo}] $block_x_step] \
+  [snap_up [expr {$core_margin + $input_band + 2 * $macro_halo + $buffer_width + 2 * $macro_channel}] $block_x_step]]
 set macro_top    [expr {$core_top - $column_margin}]
 set macro_bottom $column_bottom
 set macro_gap    [expr {($macro_top - $macro_bottom - 4 * $buffer_height) / 3.0}]

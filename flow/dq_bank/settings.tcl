@@ -15,6 +15,17 @@ set clock_root_buffer   BUFx12f_ASAP7_75t_L
 set setup_margin        10
 set hold_margin         12
 set repair_iterations   0
+# Hold is repaired after the tree in full, as in the partition: the HB
+# delay cells, which the platform's *xp* pattern bars, are freed for it
+# alone. The partition pads the new cells by a site on each side so that
+# legalisation could spread them. B-RT-D, with no hold repair, ended at
+# -303.2 ps at FF, mostly on the scan inputs of the head queue and group
+# buffer. At the top the detailed placer crashed in its padding check
+# (segmentation fault in dpl::PlacementDRC::checkPadding) with 1,334 padded
+# hold cells, so they go unpadded here.
+set hold_repair         1
+set hold_delay_cells    {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+set hold_cell_padding   0
 
 # ----------------------------------------------------------------------------
 # Routing stages
