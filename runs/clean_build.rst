@@ -321,4 +321,35 @@ With the first macro column moved off, the band itself, with its 2,285
 registers at 40% of the fence's area and the logic around them, is now the
 crowded place.
 
-BRTF_END
+Two sign-off runs of parts only, on B-RT-F's GDS-ready database (the run is
+then no sign-off): ``signoff run signoff/dq_bank.toml --only
+slack,clocks,electrical`` and ``--only ir``, with signoff's own extraction:
+
+==========  ====================================  ============================
+Check       B-RT-D (whole run)                    B-RT-F (parts only)
+==========  ====================================  ============================
+setup       -730.8 ps at SS (2,176 endpoints),    -178.9 ps at SS (1,499 of
+            -143.4 ps at TT                       12,104 endpoints), TT passes
+hold        -410.1 ps at SS, -303.2 ps at FF      SS passes; -2.9 ps at TT,
+                                                  -13.9 ps at FF (40 inputs
+                                                  ren_uop[*] into the head
+                                                  queue)
+pulse       -270.2 ps at 13 clock pins            passes
+electrical  2,328 slew pins at SS, worst 17.53    86 slew pins at SS, worst
+            ns at the APB reset synchroniser      10.66 ns at the same
+                                                  synchroniser's SETN pins
+ir          6.71% VSS, 6.20% VDD at the           3.03% VSS, 2.25% VDD at
+            partitions                            group-buffer lane 2
+clocks      port skew 392.6 ps at SS; clock       port skew passes; clock slew
+            slew 840.8 ps at TT (671 pins)        94.6 ps at TT on 59 of 5,024
+                                                  pins (head-queue entry 0)
+==========  ====================================  ============================
+
+The worst setup path now runs from the steering's slot classes to a crossbar
+register (u_steering.slot_class[16] to g_crossbar[2].xbar_uop[40]); the
+remaining hold misses are rename inputs into the head queue at FF. The APB
+reset synchroniser's SETN pins are driven with 10.66 ns of slew, an
+electrical item that the flow's repair does not reach; it has not been
+traced yet. The clock slews over 60 ps are on head-queue registers, the long
+leaves of section 8, which the cut of B-TR-C addresses; it waits for a routed
+run. drc, lvs, routing and the other checks were not run on B-RT-F.

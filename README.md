@@ -25,8 +25,8 @@ sign-off run is OPEN (every failure on the pending list): setup at SS, hold, clo
 and two electrical items miss. That build was stopped in the top's detailed route, three hours
 and eighteen minutes in: on the top's old floorplan the router's passes left about 80,000
 markers and slowed, so `make signoff` has rebuilt the partition, its views and its sign-off run
-from a clean checkout, and the top only up to its global route. The top's sign-off figures are
-still those of B-RT-D (runs/first_route.rst), routed on the partition's tree-stage views with the
+from a clean checkout, and the top only up to its global route. The top's only whole sign-off run is
+still B-RT-D's (runs/first_route.rst), routed on the partition's tree-stage views with the
 router stopped after seven passes; they miss timing by far more. Since then the flow has changed
 at both levels (partition clock gates placed after the tree, partition input buffers, supply pins
 in pieces in the partition's abstract, a channel before the top's first macro column, hold repair
@@ -51,10 +51,10 @@ macros in two columns at the west](doc/images/dq_bank_final.png)
 | Rename-to-insert latency, idle | at most 8 cycles | 7 | bench `+test=workload`, `make targets` |
 | Partition setup at SS | 0 ps | -324.6 ps (1,076 of 4,597 endpoints); +132.1 ps at TT | C-RT-H, signoff |
 | Partition hold | 0 ps | -72.0 ps at SS, -41.2 ps at FF (lane register SI pins) | C-RT-H, signoff |
-| Top setup at SS | 0 ps | -730.8 ps (2,176 of 12,104 endpoints); -143.4 ps at TT | B-RT-D, signoff |
-| Top hold | 0 ps | -410.1 ps at SS, -303.2 ps at FF | B-RT-D, signoff |
+| Top setup at SS | 0 ps | -730.8 ps (2,176 of 12,104 endpoints), -143.4 ps at TT (B-RT-D, whole run); -178.9 ps (1,499 endpoints), TT passing (B-RT-F, slack check alone) | signoff |
+| Top hold | 0 ps | -410.1 ps at SS, -303.2 ps at FF (B-RT-D); SS passing, -13.9 ps at FF on 40 rename inputs (B-RT-F, slack check alone) | signoff |
 | Global route overflow | 0 | 0 partition; top 345 (B-RT-D routes B-RT-C's global route), 8,917 on the old floorplan in the clean build, 0 with the channel of `8b08552` | C-RT-H, B-RT-C, B-RT-E, B-TR-A |
-| Router markers | 0 | 0 partition after twenty passes; 8,612 top after seven passes | C-RT-H, B-RT-D |
+| Router markers | 0 | 0 partition after twenty passes (C-RT-H); top 8,612 after seven passes (B-RT-D), 838 after seven passes on the new floorplan (B-RT-F) | flow logs |
 | DRC (kit deck) | 0 | 0 partition; 806 top (M4 and M5 spacing and bends, in the west input strip) | signoff drc, C-RT-H, B-RT-D |
 | LVS | matched | partition matched; top 237 shorts from the unfinished route | signoff lvs, C-RT-H, B-RT-D |
 | Flat timing across the hierarchy | as the levels | setup -730.8 ps at SS; crossing paths -348.0 ps flat against -271.9 ps with the partition's view; crossing hold +10.4 ps at FF | `make flat-timing` on the sign-off netlists and SPEF of C-RT-G and B-RT-D |
@@ -62,7 +62,7 @@ macros in two columns at the west](doc/images/dq_bank_final.png)
 | Partition starting utilization | 50% | 50.0% | C-RT-G floorplan |
 | Channels between partitions | at most 12 um | 9.72 um | B-RT-D, `make targets` |
 | Layers | partition M1-M6, top M1-M7 | partition M2-M6 (no net above M6); top M2-M7, nothing routed on M8 or M9 | signoff routing |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | 0.49% partition (C-RT-H); top 6.71% (VSS) and 6.20% (VDD) over the partitions (B-RT-D), 4.35% and 2.18% in the west with the abstract's supply pins in pieces (B-IR-A); 7.18% together (B-RT-D) | signoff ir, `make targets` |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | 0.49% partition (C-RT-H); top 6.71% (VSS) and 6.20% (VDD) over the partitions (B-RT-D), 4.35% and 2.18% in the west with the abstract's supply pins in pieces (B-IR-A), 3.03% and 2.25% at group-buffer lane 2 in B-RT-F (ir check alone); 7.18% together (B-RT-D) | signoff ir, `make targets` |
 | Power at TT on the workload | none set | 27.14 mW partition (22.64 mW macros, C-RT-H); 173.3 mW top with the partitions (157.1 mW macros, B-RT-D) | signoff power |
 | Scan chains | 21, every scan flop on one | 21 of 21 shift (13,498 flops) | `make scan-sim` on the final databases of C-RT-G and B-RT-D |
 | Code coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage check |
