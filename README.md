@@ -27,7 +27,7 @@ and eighteen minutes in: on the top's old floorplan the router's passes left abo
 markers and slowed, so `make signoff` has rebuilt the partition, its views and its sign-off run
 from a clean checkout, and the top only up to its global route. The top's only whole sign-off run is
 still B-RT-D's (runs/first_route.rst), routed on the partition's tree-stage views with the
-router stopped after seven passes; they miss timing by far more. Since then the flow has changed
+router stopped after seven passes; its figures miss timing by far more. Since then the flow has changed
 at both levels (partition clock gates placed after the tree, partition input buffers, supply pins
 in pieces in the partition's abstract, a channel before the top's first macro column, hold repair
 at the top); each change is recorded with its figures in runs/clean_build.rst, and they are not
@@ -35,8 +35,8 @@ yet in a whole sign-off run. B-RT-F, the top's flow of `8b08552` on C-RT-H's par
 clean build), routes with 838 router markers after seven passes (8,612 in B-RT-D) and reads
 setup -178.9 ps and hold -10.2 ps in the flow's own extraction (-730.8 and -303.2 ps in B-RT-D);
 its timing checks in sign-off are in runs/clean_build.rst. The RTL is frozen at `4b286e4` (Tsodilo-DQ Specification,
-section on the RTL freeze). CI (`make ci`) passed on a clean clone of `345e8f3` in 18 minutes; the
-commits after it change the top's flow, which CI does not run, and the records.
+section on the RTL freeze). CI (`make ci`) passed on a clean clone of `0694e1e` in 15 minutes (and of
+`345e8f3` in 18); the one commit after it changes this file only.
 
 ![Routed partition (C-RT-H): the payload macros in one row in the east half, with their pin
 keep-outs](doc/images/dq_cluster_final.png)
@@ -101,7 +101,9 @@ It runs the model tests, the four-state check, signoff's lock, design, bench, co
 mutants checks, the partition flow through placement with its floorplan check, and signoff's
 early checks on the placed partition and on the top synthesized against the partition's views
 from placement. `make signoff` builds both levels to GDS, runs `signoff` on each and then the
-project's own checks (`make -k signoff` runs every step even when one fails). Other targets:
+project's own checks; each sign-off run and script leaves its exit status in build/signoff,
+the next step runs even when one fails, and the target fails at the end unless every status is 0
+(`make -k signoff` also keeps going past a failing build stage). Other targets:
 `make bench`, `make cluster-final`, `make cluster-gds`, `make cluster-views`, `make bank-final`,
 `make bank-gds`, `make scan-sim`, `make flat-timing`, `make targets`, `make bump-sources`,
 `make pictures`, `make pictures-final`, `make model`.
