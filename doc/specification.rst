@@ -268,6 +268,16 @@ SCHED_CAPACITY on an error, less 0 to 4) and their flags of at least four
 credits are computed from registers, and the number spent selects one. The pick
 vector fans out to every entry, so the queue is placed as one compact block.
 
+The loop is built for depth rather than area. oldest[q] comes from a tree of
+two-way selects that keeps the lower-numbered of each pair of class q entries,
+and the window comparison uses a carry-lookahead subtraction. The number of
+credits spent per class comes from a second tree over each bank's requests,
+which gives the class of the bank's pick without waiting for the prefix. The
+picked entries leave the queue in four two-way stages, one per bank, each of
+which moves down by one every entry at or above its bank's pick. Each stage
+carries the later banks' pick edges along with the entries, so its select is
+ready as soon as the stage before it.
+
 The sequence check was adopted after review (row R1). It holds at most 28
 inserted entries younger than the oldest queued entry of a class, so the
 oldest always finds four credits once the older entries issue. Without it a

@@ -28,10 +28,41 @@ module dq_queue #(
   localparam int ENTRY_BITS = 30;
   localparam int WINDOW     = SCHED_CAPACITY - 4;
 
+  // The distance is formed by a carry-lookahead subtraction, since the
+  // oldest number arrives late from the class tree and a ripple borrow took
+  // a third of the window path.
   function automatic logic in_window(logic [7:0] seq, logic [7:0] oldest);
+    logic [7:0] generate_term;
+    logic [7:0] propagate_term;
+    logic [8:0] carry;
     logic [7:0] distance;
-    distance = seq - oldest;
+    generate_term  = seq & ~oldest;
+    propagate_term = seq ^ ~oldest;
+    for (int span = 1; span < 8; span = span * 2) begin
+      for (int bit_index = 7; bit_index >= span; bit_index--) begin
+        generate_term[bit_index]  = generate_term[bit_index] | (propagate_term[bit_index] & generate_term[bit_index-span]);
+        propagate_term[bit_index] = propagate_term[bit_index] & propagate_term[bit_index-span];
+      end
+    end
+    carry[0] = 1'b1;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      carry[bit_index+1] = generate_term[bit_index] | (propagate_term[bit_index] & carry[0]);
+    end
+    distance = seq ^ ~oldest ^ carry[7:0];
     return distance <= 8'(WINDOW);
+  endfunction
+
+  // Counts of up to four picks are kept one-hot, so that each shift select
+  // is one product of the four bank terms rather than a sum and a compare.
+  function automatic logic [4:0] count_one_hot(logic [3:0] bits);
+    logic [4:0] count;
+    count = '0;
+    for (int pattern = 0; pattern < 16; pattern++) begin
+      if (bits == 4'(pattern)) begin
+        count[$countones(4'(pattern))] = 1'b1;
+      end
+    end
+    return count;
   endfunction
 
   logic [QUEUE_DEPTH-1:0] valid;
@@ -41,10 +72,11 @@ module dq_queue #(
   logic [1:0]             entry_bank      [QUEUE_DEPTH];
   logic [1:0]             entry_class     [QUEUE_DEPTH];
   logic [10:0]            entry_age       [QUEUE_DEPTH];
+  localparam int TREE_LEAVES = 1 << $clog2(QUEUE_DEPTH);
+
   logic [QUEUE_DEPTH-1:0] class_match     [4];
-  logic [QUEUE_DEPTH-1:0] class_below     [4];
-  logic [QUEUE_DEPTH-1:0] class_first     [4];
-  logic [3:0]             class_any;
+  logic                   node_any        [4][2*TREE_LEAVES];
+  logic [7:0]             node_seq        [4][2*TREE_LEAVES];
   logic [7:0]             oldest_seq_next [4];
   logic [ENTRY_BITS-1:0]  source          [QUEUE_DEPTH];
   logic [ENTRY_BITS-1:0]  new_entry       [4];
@@ -53,12 +85,15 @@ module dq_queue #(
   logic [QUEUE_DEPTH-1:0] below           [4];
   logic [QUEUE_DEPTH-1:0] first           [4];
   logic [3:0]             any;
-  logic [QUEUE_DEPTH-1:0] survive;
-  logic [2:0]             shift_amount    [QUEUE_DEPTH];
-  logic [2:0]             pick_count;
+  logic [QUEUE_DEPTH:0]   remove_edge     [4][5];
+  logic [QUEUE_DEPTH:0]   stage_valid     [5];
+  logic [ENTRY_BITS-1:0]  stage_entry     [5][QUEUE_DEPTH+1];
+  logic                   pick_node_any   [4][2*TREE_LEAVES];
+  logic [1:0]             pick_node_class [4][2*TREE_LEAVES];
+  logic [4:0]             pick_count;
   logic [QUEUE_DEPTH:0]   tail_edge;
-  logic [QUEUE_DEPTH-1:0] shift_select    [5];
   logic [QUEUE_DEPTH-1:0] insert_select   [4];
+  logic [ENTRY_BITS-1:0]  insert_entry    [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] next_valid;
   logic [ENTRY_BITS-1:0]  next_entry      [QUEUE_DEPTH];
   logic [23:0]            pick_slot_next;
@@ -81,24 +116,27 @@ module dq_queue #(
     end
   end
 
-  for (genvar q = 0; q < 4; q++) begin : g_class
-    dq_pick_prefix #(
-      .WIDTH (QUEUE_DEPTH)
-    ) u_oldest (
-      .request (class_match[q]),
-      .below   (class_below[q]),
-      .any     (class_any[q])
-    );
-
-    assign class_first[q] = class_match[q] & ~class_below[q];
-  end
-
+  // The oldest entry of a class is found by a tree of two-way selects that
+  // keeps the lower index of each pair. A prefix and a one-hot select over
+  // the whole queue took twice the depth on the window path.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      oldest_seq_next[q] = class_any[q] ? 8'd0 : next_seq[8*q +: 8];
-      for (int j = 0; j < QUEUE_DEPTH; j++) begin
-        oldest_seq_next[q] = oldest_seq_next[q] | ({8{class_first[q][j]}} & entry_seq[j]);
+      node_any[q][0] = 1'b0;
+      node_seq[q][0] = '0;
+      for (int n = 0; n < TREE_LEAVES; n++) begin
+        if (n < QUEUE_DEPTH) begin
+          node_any[q][TREE_LEAVES+n] = class_match[q][n];
+          node_seq[q][TREE_LEAVES+n] = entry_seq[n];
+        end else begin
+          node_any[q][TREE_LEAVES+n] = 1'b0;
+          node_seq[q][TREE_LEAVES+n] = '0;
+        end
       end
+      for (int n = TREE_LEAVES - 1; n >= 1; n--) begin
+        node_any[q][n] = node_any[q][2*n] | node_any[q][2*n+1];
+        node_seq[q][n] = node_any[q][2*n] ? node_seq[q][2*n] : node_seq[q][2*n+1];
+      end
+      oldest_seq_next[q] = node_any[q][1] ? node_seq[q][1] : next_seq[8*q +: 8];
     end
   end
 
@@ -144,13 +182,8 @@ module dq_queue #(
     assign first[b] = request[b] & ~below[b];
   end
 
-  // Shift amount of each entry from the prefix terms
   always_comb begin
-    for (int j = 0; j < QUEUE_DEPTH; j++) begin
-      survive[j]      = valid[j] & ~(first[0][j] | first[1][j] | first[2][j] | first[3][j]);
-      shift_amount[j] = 3'(below[0][j]) + 3'(below[1][j]) + 3'(below[2][j]) + 3'(below[3][j]);
-    end
-    pick_count = 3'(any[0]) + 3'(any[1]) + 3'(any[2]) + 3'(any[3]);
+    pick_count = count_one_hot(any);
   end
 
   // First free entry before the pick
@@ -162,45 +195,64 @@ module dq_queue #(
     end
   end
 
-  // Shift and tail-insert selects
+  // Tail-insert selects
   always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      shift_select[k] = '0;
-    end
     for (int r = 0; r < 4; r++) begin
       insert_select[r] = '0;
     end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      for (int k = 0; k < 5; k++) begin
-        if (i + k < QUEUE_DEPTH) begin
-          shift_select[k][i] = survive[i+k] & (shift_amount[i+k] == 3'(k));
-        end
-      end
       for (int r = 0; r < 4; r++) begin
         for (int k = 0; k < 5; k++) begin
           if ((i + k - r >= 0) && (i + k - r <= QUEUE_DEPTH)) begin
-            insert_select[r][i] = insert_select[r][i] | (new_valid[r] & (pick_count == 3'(k)) & tail_edge[i+k-r]);
+            insert_select[r][i] = insert_select[r][i] | (new_valid[r] & pick_count[k] & tail_edge[i+k-r]);
           end
         end
       end
     end
   end
 
-  // Five-way shift and tail-insert multiplexer
+  // The picked entries leave in four two-way stages, one per bank. Each
+  // stage moves down by one every entry at or above its bank's pick, and
+  // carries the later banks' pick edges along, so that a stage's select is
+  // the edge as it stands after the stages before it. A one-hot select over
+  // five sources from a count of the picks below took longer.
   always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      next_valid[i] = 1'b0;
-      next_entry[i] = '0;
-      for (int k = 0; k < 5; k++) begin
-        if (i + k < QUEUE_DEPTH) begin
-          next_valid[i] = next_valid[i] | shift_select[k][i];
-          next_entry[i] = next_entry[i] | ({ENTRY_BITS{shift_select[k][i]}} & source[i+k]);
+    for (int b = 0; b < 4; b++) begin
+      remove_edge[b][0] = {any[b], any[b], below[b][QUEUE_DEPTH-1:1]};
+    end
+    stage_valid[0] = {1'b0, valid};
+    for (int j = 0; j < QUEUE_DEPTH; j++) begin
+      stage_entry[0][j] = source[j];
+    end
+    stage_entry[0][QUEUE_DEPTH] = '0;
+
+    for (int stage = 0; stage < 4; stage++) begin
+      for (int b = 0; b < 4; b++) begin
+        remove_edge[b][stage+1] = remove_edge[b][stage];
+      end
+      stage_valid[stage+1] = stage_valid[stage];
+      stage_entry[stage+1] = stage_entry[stage];
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (remove_edge[stage][stage][i]) begin
+          stage_valid[stage+1][i] = stage_valid[stage][i+1];
+          stage_entry[stage+1][i] = stage_entry[stage][i+1];
+          for (int b = stage + 1; b < 4; b++) begin
+            remove_edge[b][stage+1][i] = remove_edge[b][stage][i+1];
+          end
         end
       end
+    end
+  end
+
+  // Survivors and tail inserts
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      insert_entry[i] = '0;
       for (int r = 0; r < 4; r++) begin
-        next_valid[i] = next_valid[i] | insert_select[r][i];
-        next_entry[i] = next_entry[i] | ({ENTRY_BITS{insert_select[r][i]}} & new_entry[r]);
+        insert_entry[i] = insert_entry[i] | ({ENTRY_BITS{insert_select[r][i]}} & new_entry[r]);
       end
+      next_valid[i] = stage_valid[4][i] | (|{insert_select[3][i], insert_select[2][i], insert_select[1][i], insert_select[0][i]});
+      next_entry[i] = ({ENTRY_BITS{stage_valid[4][i]}} & stage_entry[4][i]) | insert_entry[i];
     end
   end
 
@@ -268,12 +320,30 @@ module dq_queue #(
     end
   end
 
-  // Credits spent by class and bank come from the class match rather than
-  // from the picked class, which keeps the credit update short.
+  // Credits spent by class and bank take the class of each bank's pick from
+  // a tree over the requests, in parallel with the prefix, which keeps the
+  // credit update short.
   always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      pick_node_any[b][0]   = 1'b0;
+      pick_node_class[b][0] = '0;
+      for (int n = 0; n < TREE_LEAVES; n++) begin
+        if (n < QUEUE_DEPTH) begin
+          pick_node_any[b][TREE_LEAVES+n]   = request[b][n];
+          pick_node_class[b][TREE_LEAVES+n] = entry_class[n];
+        end else begin
+          pick_node_any[b][TREE_LEAVES+n]   = 1'b0;
+          pick_node_class[b][TREE_LEAVES+n] = '0;
+        end
+      end
+      for (int n = TREE_LEAVES - 1; n >= 1; n--) begin
+        pick_node_any[b][n]   = pick_node_any[b][2*n] | pick_node_any[b][2*n+1];
+        pick_node_class[b][n] = pick_node_any[b][2*n] ? pick_node_class[b][2*n] : pick_node_class[b][2*n+1];
+      end
+    end
     for (int q = 0; q < 4; q++) begin
       for (int b = 0; b < 4; b++) begin
-        spend[4*q+b] = |(first[b] & class_match[q]);
+        spend[4*q+b] = pick_node_any[b][1] & (pick_node_class[b][1] == 2'(q));
       end
     end
   end

@@ -799,6 +799,10 @@ module dq_cluster_tb;
       guard_round(1, (2 + lead) % CLASSES, 2, 11, lead == 0 ? 0 : lead + 1);
       guard_round(3, lead, 2, 11, lead == 0 ? 0 : lead + 1);
     end
+    // the entry that lands 29 places behind X at each queue depth
+    for (int blockers = 11; blockers <= 30; blockers++) begin
+      guard_round(blockers % CLASSES, (blockers + 1) % CLASSES, 0, blockers);
+    end
     for (int q = 0; q < CLASSES; q++) begin
       if (!guard_limit_reached[q]) begin
         fail($sformatf("no class %0d entry picked exactly %0d places behind the oldest", q,
@@ -972,6 +976,25 @@ module dq_cluster_tb;
     end
     set_scheduler(0, 1'b1, 0, 0, 1);
     drain();
+
+    // each bank in turn runs at the queue's depth, so that its free list
+    // hands out slots above the depth
+    for (int b = 0; b < BANKS; b++) begin
+      set_scheduler(0, 1'b0);
+      repeat (8) begin
+        send_class(4, 0, 0);
+      end
+      settle(0);
+      repeat (QUEUE_DEPTH) begin
+        send_class(1, b, 0);
+      end
+      idle(4);
+      set_scheduler(0, 1'b1, 0, 0, 1);
+      repeat (3 * QUEUE_DEPTH) begin
+        send_class(1, b, 0);
+      end
+      drain();
+    end
 
     // every class out of credits, the queue full of all classes
     for (int q = 0; q < CLASSES; q++) begin
