@@ -95,11 +95,27 @@ proc finish_layout {fill_cells} {
   check_supply_pins
 }
 
+# insert_buffer numbers a balance buffer and its output net alike, and no
+# Verilog reader takes a net named as a cell. Such nets get a suffix.
+proc rename_nets_named_as_cells {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  puts "figure nets_renamed $renamed"
+}
+
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
 proc write_final_views {name} {
   global stage_dir
 
+  rename_nets_named_as_cells
   write_db      $stage_dir/$name.odb
   write_def     $stage_dir/$name.def
   write_verilog $stage_dir/$name.v
