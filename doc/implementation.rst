@@ -37,6 +37,8 @@ Stage  Database     Work
 7      7_cts        SLVT swap, setup and hold repair on the propagated tree
 8      8_1_grt      Global route and repair
 8      8_route      Detailed route
+8      8_2_eco      Slew and hold repair on extracted parasitics, with
+                    the touched nets routed again (partition)
 9      final        Fill, final database, DEF, netlist and SPEF
 10     views        Abstract and one timing view per corner (partition)
 =====  ===========  ===================================================

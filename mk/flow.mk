@@ -65,7 +65,7 @@ define cluster_stage
 endef
 
 .PHONY: cluster-synth cluster-floorplan cluster-pins cluster-scan cluster-pdn cluster-gpl \
-        cluster-place cluster-tree cluster-cts cluster-grt cluster-route cluster-final \
+        cluster-place cluster-tree cluster-cts cluster-grt cluster-route cluster-eco cluster-final \
         cluster-gds cluster-views cluster-tree-views cluster-early-views cluster-check
 
 cluster-synth:     $(CLUSTER_DIR)/1_synth.v
@@ -79,6 +79,7 @@ cluster-tree:      $(CLUSTER_DIR)/7_1_tree.odb
 cluster-cts:       $(CLUSTER_DIR)/7_cts.odb
 cluster-grt:       $(CLUSTER_DIR)/8_1_grt.odb
 cluster-route:     $(CLUSTER_DIR)/8_route.odb
+cluster-eco:       $(CLUSTER_DIR)/8_2_eco.odb
 cluster-final:     $(CLUSTER_DIR)/final.odb
 cluster-gds:       $(CLUSTER_DIR)/final.gds
 cluster-views:     $(CLUSTER_DIR)/views/dq_cluster.lef \
@@ -171,10 +172,18 @@ $(CLUSTER_STAMPS)/8_route: FORCE
 $(CLUSTER_DIR)/8_route.odb: $(CLUSTER_DIR)/8_1_grt.odb $(CLUSTER_STAMPS)/8_route
 	$(call cluster_stage,route,8_route)
 
+# The repair round on the routed database mends the slew and hold misses
+# that extraction shows, and routes again only the nets it touched.
+$(CLUSTER_STAMPS)/8_2_eco: FORCE
+	$(call stamp,flow/dq_cluster/eco.tcl flow/common/eco.tcl flow/common/route.tcl flow/dq_cluster/route_settings.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
+
+$(CLUSTER_DIR)/8_2_eco.odb: $(CLUSTER_DIR)/8_route.odb $(CLUSTER_STAMPS)/8_2_eco
+	$(call cluster_stage,eco,8_2_eco)
+
 $(CLUSTER_STAMPS)/9_final: FORCE
 	$(call stamp,flow/dq_cluster/final.tcl flow/common/route.tcl flow/dq_cluster/route_settings.tcl $(CLUSTER_SCRIPTS),$(CLUSTER_ENV))
 
-$(CLUSTER_DIR)/final.odb: $(CLUSTER_DIR)/8_route.odb $(CLUSTER_STAMPS)/9_final
+$(CLUSTER_DIR)/final.odb: $(CLUSTER_DIR)/8_2_eco.odb $(CLUSTER_STAMPS)/9_final
 	$(call cluster_stage,final,9_final)
 
 $(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.spef: $(CLUSTER_DIR)/final.odb

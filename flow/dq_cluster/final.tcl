@@ -8,7 +8,7 @@ source flow/dq_cluster/settings.tcl
 source flow/dq_cluster/route_settings.tcl
 
 set ::clock_tree_built 1
-open_stage 8_route
+open_stage 8_2_eco
 
 # The fill list names the RVT fillers. Gaps beside LVT and SLVT cells need
 # fillers of the same threshold voltage (DPL-0050, no fillers found for

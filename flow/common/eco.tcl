@@ -1,0 +1,93 @@
+# ============================================================================
+# eco.tcl : slew and hold repair on a routed database
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+proc read_extracted_parasitics {spef} {
+  global platform_dir
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Cell snapshot
+# ----------------------------------------------------------------------------
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+proc changed_cells {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# ----------------------------------------------------------------------------
+# Repair round
+# ----------------------------------------------------------------------------
+# Only new and resized cells may move in legalization. The detailed router
+# then routes the whole design again on the incremental global route: with
+# only the touched nets' wires removed it took every net up again over the
+# old wires and stood at over a million markers in its first pass.
+proc repair_routed_design {hold_margin spef} {
+  set block [ord::get_db_block]
+
+  rename_nets_named_as_cells
+  read_extracted_parasitics $spef
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -violators -digits 1
+
+  global_route -start_incremental
+  set before [cell_snapshot]
+
+  repair_design
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+  set edited [changed_cells $before]
+  set edited_names [lmap inst $edited { $inst getName }]
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $edited_names && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr nets
+    }
+  }
+  puts [format "figure %-16s %s" eco_cells [llength $edited]]
+  puts [format "figure %-16s %s" eco_unrouted_nets $nets]
+
+  global_route -end_incremental -allow_congestion
+  global_connect
+  check_supply_pins
+}
