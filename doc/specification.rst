@@ -707,3 +707,9 @@ levels (runs C-RT-C and B-RT-C) lie in the floorplan, the clock trees and the
 flow, and none of them is traced to the RTL. From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and that reason is given in
 its commit.
+
+Two changes have been made since, each for a report. 8b63280 gives each
+partition a register on rst_n, for flat timing's miss on the reset into the
+partitions' clock-gate enables. db0e48b rebuilds the partition's pick loop
+for depth with the same function cycle for cycle, for C-RT-K's setup miss
+of 61.5 ps at global route on the queue loop.

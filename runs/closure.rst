@@ -284,7 +284,7 @@ class and mutants 15, 20 and 21 survived. The partition now has a bench
 at its own ports (tb/dq_cluster_tb.sv) with ten runs, among them the
 review's case at the partition's ports. Its mutants check catches 30 of 30
 and 17 of 20; 95, 97 and 98 survive and stay listed under
-mutant_95_clock_gate.
+mutant_clock_gate.
 
 Top size (C11)
 ==============
@@ -293,7 +293,173 @@ make sizing synthesizes the top with every module kept and gives its cells
 by unit. The table, and what each count follows from, is in the
 Tsodilo-DQ Specification, section on sizing.
 
+Partition pick loop (C1, RTL)
+=============================
+
+C-RT-K's worst paths at global route ran from an entry's stored class
+through the per-class prefix, the one-hot select of the class's oldest
+sequence number, a ripple subtraction and the five-way shift multiplexer
+into another entry's window bit. A timing run on the synthesized netlist
+without wires gave the loop's three branches within 35 ps of each other:
+
+==============================================  ============
+Path (synthesized netlist, SS, no wires)        Arrival (ps)
+==============================================  ============
+entry class to window bit (oldest, compare)     948.1
+credit flag to credit count (prefix, spend)     921.6
+credit flag to entry valid (prefix, shift)      913.3
+==============================================  ============
+
+So no single branch could be cut alone. Each structure that spans the queue
+was replaced by one whose wires stay local, with the same function cycle for
+cycle (db0e48b):
+
+* oldest[q] comes from a binary tree of two-way selects over the class
+  matches, which replaces the prefix and the 32-way AND-OR;
+* the window comparison uses a carry-lookahead subtraction;
+* the credits spent per class come from a second tree over each bank's
+  requests, in parallel with the prefix, instead of an AND-OR of the picks;
+* the picked entries leave in four two-way stages, one per bank, each moving
+  every entry at or above its bank's pick down by one and carrying the later
+  banks' pick edges along, instead of a select among five sources from a
+  count of the picks below. Each stage's multiplexer joins neighbouring
+  entries only.
+
+Without wires the new netlist's worst path is 941.4 ps (a new entry's window
+bit, from the lane registers), so the gain is not in logic depth. It shows
+once the design is placed. The same partition flow (C-RT-L, from the power
+grid of a synthesis of db0e48b) gave the following figures against C-RT-K.
+C-RT-K's tree-stage figures come from a repeat of C-RT-K from synthesis in
+this round, which matched its repair and global-route figures to the digit.
+
+===========  ======  ===========  ========  ======  ==========  ========  ======
+Run          Stage   WNS (ps)     TNS (ps)  Hold    Cells       Area      SLVT
+                                            (ps)                (um2)
+===========  ======  ===========  ========  ======  ==========  ========  ======
+C-RT-K       tree    -133.0       -28,091   -54.9   29,765      3,799.8   1.3%
+C-RT-L       tree    -68.0        -10,477   -67.5   28,763      3,738.1   0.3%
+C-RT-K       cts     -97.3        -22,609   +5.2    30,180      3,842.2   6.6%
+C-RT-L       cts     -0.2         -0.2      +10.5   29,229      3,785.7   3.4%
+C-RT-K       grt     -61.5        -802      +9.6    30,494      3,869.7   10.3%
+C-RT-L       grt     +11.0        0         +0.4    29,427      3,801.0   3.8%
+===========  ======  ===========  ========  ======  ==========  ========  ======
+
+C-RT-L's global route had no overflow (C-RT-K: 60). The synthesized area
+grew 3.6% (3,122 to 3,235 um2 of cells), which widened the partition from
+214.8 to 220.8 um of core at the specification's starting utilization of 50%.
+The top's floorplan still fits in 336.15 x 224.10 um (run B-RT-K, a top
+run on views written from C-RT-L's placement).
+
+The two queue modules were compared in a random simulation of 300,000 cycles
+(600,911 picks, classes and windows driven to the guard's edge), which
+checked every output, the valid bits and every valid entry each cycle, with
+no difference. The same comparison failed on each of two seeded faults (a
+stage select taken from the wrong bank, and a window test one place short).
+The comparison bench is not kept in the repository, since it needs the old
+module. The two selection trees stay written out in the queue: moved into a
+module of their own, the same logic synthesized to 26,012 cells against
+26,657, so the netlist would no longer be the one that C-RT-L ran. The partition's bench, coverage and mutants and the top's bench,
+coverage and mutants passed on the new RTL; the partition bench gained
+guard rounds at 11 to 30 blockers and a run of each bank at the queue's
+depth, which catch the new mutant 22 (a new entry's window bit at entry 23).
+
+Partition route and sign-off (C-RT-L)
+=====================================
+
+C-RT-L's detailed route converged in 14 passes (28,264, 10,417, 9,371 and
+1,047 markers after the first four, none after the last), against C-RT-J's
+68,879 after two. signoff then stopped on the final netlist: yosys rejected
+it, because insert_buffer names a balance buffer and its output net alike
+(clock_balance10034 as both), and the SPEF then gave 447 clock nets no
+parasitics.
+
+::
+
+   ERROR: Cannot add cell `\clock_balance10034' because a signal with the
+   same name was already created
+
+The final stage now renames every net that carries a cell's name (451 in
+C-RT-L) before it writes the database, netlist, DEF and SPEF. With that
+stage run again on the same route, signoff on the partition gave:
+
+==============================  ==================  ==========================
+Item                            Limit               C-RT-L
+==============================  ==================  ==========================
+Setup, func, SS                 0 ps                +16.2 ps
+Hold, func, FF                  0 ps                +4.5 ps
+Port skew, SS                   at most 62.5 ps     43.0 ps
+Clock slew, TT                  at most 60 ps       127.9 ps (8 of 2,121 pins)
+Slew, SS                        at most 320 ps      337.7 ps (3 pins)
+Static drop, VDD                at most 0.5%        0.724%
+DRC, LVS, equivalence, routing  clean               pass
+Power, TT workload              none set            31.3 mW (22.7 mW macros)
+==============================  ==================  ==========================
+
+The slack check passes in both modes at every corner, so the pending row for
+it is removed. Three items still miss. The eight slow clock pins are all
+lane 3 registers at x = 142 to 165 um, on one leaf net whose BUFx12f driver
+stands at x = 67 um, next to lane 3's gate, so the tree's clustering left a
+leaf of 80 to 100 um. The drop peaks among the branch-balance buffers
+(clock_balance10437 at 130.6, 27.8 um), which switch every cycle and stand
+in clusters at their gates. C-RT-I, without them, dropped 0.49%. The three
+slew pins are data nets of placement buffers.
+
+A repair stage on the routed database (8_2_eco, 6ae6570) extracts
+parasitics, buffers the slew misses, repairs hold to the flow's margin,
+legalizes only the new and resized cells and routes the design again on an
+incremental global route. On a copy of C-RT-L's route it added 3 buffers on
+2 nets for slew and 11 hold buffers (hold 4.5 to 12.2 ps), 14 cells in all.
+A first version removed only the wires of the 27 nets on those cells, and
+the router then took every net up again over the old wires, with over a
+million markers at 60% of its first pass, so it was stopped. With every
+wire removed the route followed C-RT-L's own (28,537 and 10,405 markers after
+two passes, against 28,264 and 10,417). That route had not finished at this
+record, so the stage's result has not yet been through sign-off.
+
+Top on the new partition (B-RT-K)
+=================================
+
+B-RT-K ran the top's flow as committed at db0e48b on views written from a
+placement of C-RT-L (4 threads), with no clock tree inside the partition.
+Its floorplan kept the die at 336.15 x 224.10 um with the wider partition
+(222.9 um, at x = 98.1 um). Placement read -12.5 ps, the tree stage
+-363.1 ps, the repair stage -155.7 ps (hold +3.3 ps, 2,768 hold cells, 14.2%
+SLVT), and global route -139.8 ps before its repair, with 136 overflows. Its
+repair at global route had not finished its first pass after 25 minutes and
+was stopped.
+
+The worst path at the repair stage runs inside one crossbar, from a lane
+register behind the crossbar's gate to a valid register on the ungated
+tree. The launch clock arrived 107 ps after the capture clock, and a hold
+cell (HB4, 134 ps) sat on the launch side. With no tree inside the
+partition's views, the partitions' pins were padded to the top's full
+insertion, so these figures do not compare with B-RT-I's, which used the
+routed partition's views. Every overflow lies on one net, from u_cluster2's
+scan_out[3] on its south edge to the scan output buffer at x = 209 um on the
+die's south edge, routed straight across u_cluster3, where no track is free.
+
 Findings that remain
 ====================
 
-REMAINING-PLACEHOLDER
+The partition's remaining misses are listed here with what each points at.
+
+* Clock slew (dq_cluster:clocks). The builder clustered eight lane 3
+  registers, which placement put beside bank 3's payload macro, onto a leaf
+  driven from near lane 3's gate, 80 to 100 um away. The tree stage needs
+  leaves built by location after the gates are placed, or a buffer at each
+  far cluster.
+* Static drop (dq_cluster:ir). The drop rose from 0.49% to 0.724% with the
+  452 branch-balance buffers, which switch every cycle and stand in clusters
+  at their gates. Fewer, stronger balance cells spread along each branch, or
+  a denser grid over the queue, are the candidates.
+* Slew (dq_cluster:electrical). Three data pins of placement buffers, which
+  the repair stage on the routed database buffered on a copy of C-RT-L,
+  not yet through sign-off.
+
+At the top, B-RT-K was run on placement views, so its timing does not
+judge the top's flow. Its one overflowing net shows that the scan outputs of
+the northern partitions must reach the south edge around the partitions
+below them. The crossbar path at its repair stage, where the gated lane
+registers launch after the ungated valid registers, repeats the class of
+B-RT-G's worst path (C5), and B-RT-I's router markers in the west 40 um
+(C6) have not been examined further in this round.

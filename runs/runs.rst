@@ -64,6 +64,9 @@ C-RT-J    dq_cluster  8b63280      32     8_1_grt   -140.0       -661      +2.6 
 B-RT-I    dq_bank     8b63280      32     8_1_grt   -0.3         -0        +12.0     0         6721         see record
 C-RT-K    dq_cluster  8b63280      32     8_1_grt   -61.5        -802      +9.6      60        3870         n/a
 B-RT-J    dq_bank     8b63280      32     8_1_grt   -13.9        -16       +12.0     0         6838         n/a
+C-RT-L    dq_cluster  db0e48b      32     8_1_grt   +11.0        0         +0.4      0         3801         n/a
+C-RT-L    dq_cluster  db0e48b      32     final     +16.2        0         +4.5      0         3812         0 / 0
+B-RT-K    dq_bank     db0e48b      32     8_1_grt   -139.8       -97218    +3.3      136       6939         stopped
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -79,4 +82,5 @@ The records that follow explain the runs that decided something.
   B-IR-D, C-RT-I, B-RT-G, B-RT-H): release_build.rst
 * The first closure round: calibrated parasitics, branch balancing, the
   top's tree around a shared trunk, chains along clock-gate branches, and
-  the ceded outline (C-RT-J, C-RT-K, B-RT-I, B-RT-J): closure.rst
+  the ceded outline (C-RT-J, C-RT-K, B-RT-I, B-RT-J), and the pick loop's
+  restructure (C-RT-L, B-RT-K): closure.rst

@@ -18,104 +18,103 @@ report. runs/ holds the run table and the records of the runs that decided somet
 
 ## Status
 
-**Neither level is signed off, and release 1.0 is not made.** The last sign-off runs are those
-of the clean build of `d8a54f7` (C-RT-I, B-RT-G; runs/release_build.rst), both OPEN: setup,
-hold, port skew, clock slew and slew pins miss at both levels, and the top also misses drc,
-lvs and routing. Every miss stands in signoff/pending.
+**Neither level is signed off, and release 1.0 is not made.** The partition's latest sign-off
+run is C-RT-L (RTL of `db0e48b`, flow of `af7954d`, in a working build rather than a clean
+checkout): setup (+16.2 ps at SS), hold (+4.5 ps at FF), port skew, routing, DRC, LVS,
+equivalence, power and mutants pass, and three items miss: clock slew (127.9 ps on eight lane 3
+registers at the end of one long leaf), the static drop (0.724% against the partition's 0.5%,
+among the tree's branch-balance buffers) and slew (three data pins up to 337.7 ps). The top's
+last sign-off run is still B-RT-G of the clean build of `d8a54f7` (runs/release_build.rst),
+OPEN on setup, hold, clock slew, slew, routing, DRC and LVS. Every miss stands in
+signoff/pending with its run.
 
-Since then a first closure round (runs/closure.rst) has changed the flow of both levels and
-the partition's RTL, and built the ceded outline's scripts. None of it has yet reached a
-routed, signed-off database:
+The closure round (runs/closure.rst) has so far:
 
-- Wire estimates are calibrated against extraction (placement RC x1.3 at both levels, global
-  route x1.18 in the partition), so that repair sees what sign-off reads (before, placement
-  read up to 108.6 ps better than extraction).
-- Both levels repair setup after the clock tree, with a budgeted SLVT swap, and balance their
-  clock branches; the top's tree is built around a trunk it shares with its gates, and the
-  partitions' clock pins are padded to meet it. The top's global route (B-RT-I, on C-RT-I's
-  views) met setup within 0.3 ps and hold with +12.0 ps, against -181.0 ps and -11.1 ps in
-  B-RT-G.
-- Scan chains follow clock-gate branches: the top's hold cells fell from 3,719 to 1,622.
-- Each partition registers its reset (`8b63280`), for the 122.1 ps flat-timing miss on the
-  reset into the partitions' gate enables.
-- The partition has a bench at its own ports (`4b0efeb`): mutants 30 of 30 and 17 of 20.
-- The ceded outline builds from the full outline's netlist and the partition's files
-  (`make bank-gds BANK_OUTLINE=ceded`), and its pins compare equal to the full outline's. Its
-  first build (B-RT-J, on C-RT-I's views) reached global route at -13.9 ps setup and +12.0 ps
-  hold with no overflow; its detailed route was not finished.
-- `make views`, `make model-check`, `make latency` and `make sizing` are new.
+- rebuilt the partition's pick loop for depth with the same function cycle for cycle
+  (`db0e48b`): the class's oldest entry and the credits spent come from trees of two-way
+  selects, the window test from a carry-lookahead subtraction, and the picked entries leave in
+  four two-way stages. C-RT-K's -61.5 ps and 60 overflows at global route became +11.0 ps
+  and none in C-RT-L, with 3.8% SLVT, and C-RT-L routed clean in 14 passes;
+- calibrated the wire estimates against extraction, so that repair sees what sign-off reads;
+- balanced the clock branches and repaired setup after the tree at both levels, with a budgeted
+  SLVT swap, and built the top's tree around a trunk it shares with its gates;
+- stitched the scan chains along clock-gate branches (the top's hold cells fell from 3,719 to
+  1,622 in B-RT-I);
+- given each partition a reset register (`8b63280`) and a bench at its own ports;
+- fixed the final netlist, in which each branch-balance buffer and its output net had the
+  same name (`af7954d`);
+- added a repair stage on the routed partition (8_2_eco, `6ae6570`; tried on a copy of C-RT-L,
+  not yet through sign-off), the ceded outline's build,
+  `make views`, `make model-check`, `make latency` and `make sizing`.
 
-The round's partition run, C-RT-J, did not route: placement with calibrated estimates grew its
-cells by 10%, and its router still had 68,879 markers after two passes, most in the west 40 um,
-so it was stopped. B-RT-I's router still had 32,435 markers after three passes, most in the
-west 40 um among the group buffer's read data and the rename inputs, and was stopped too. C-RT-K, the partition flow as it now stands, read -61.5 ps on the queue
-loop at global route with 60 overflows, so the loop's RTL restructure named in the closure issue is next, and the
-next runs must give both west edges room before the levels can be routed and signed off. The
-RTL was frozen at `4b286e4` (Tsodilo-DQ Specification, section on the RTL freeze); the
-partition's reset register (`8b63280`) is the one change since, made for the flat-timing miss.
-CI (`make ci`) passed on a clean clone of `d0ad1a1` with an empty HOME in 22 minutes (and of
-`4b0efeb` in 23). A run on `3f02cd8` failed once when Yosys crashed while reading the RTL for
-signoff's mutants (malloc: unaligned tcache chunk), with the same RTL that passed before and
-after; three repeats of that check passed.
+The top has not yet run on C-RT-L's routed views. B-RT-K, on views from C-RT-L's placement
+with no tree inside the partition, read -139.8 ps at global route with 136 overflows, all on
+one scan net routed across the southmost partition. The top's own misses (the crossbar's gated
+branch launching after its ungated registers, west-edge router markers in B-RT-I) are next.
+CI (`make ci`) passed on a clean clone of `db0e48b` with an empty HOME in 33 minutes, with
+other runs on the machine (`d0ad1a1`: 22 minutes). A run on `3f02cd8` had failed once when
+Yosys crashed while reading the RTL for signoff's mutants (malloc: unaligned tcache chunk); three
+repeats passed.
 
-![Routed partition (C-RT-I): the payload macros in one row in the east half, with their pin
+![Routed partition (C-RT-L): the payload macros in one row in the east half, with their pin
 keep-outs](doc/images/dq_cluster_final.png)
 
 ![Routed top (B-RT-G) without the power-only M8/M9 mesh, with the partitions' abstracts in the
 east column and the group-buffer macros in two columns at the west](doc/images/dq_bank_final.png)
 
-Every figure below comes from the clean build of `d8a54f7` (C-RT-I, B-RT-G), the last signed-off build, unless a run is named.
+Partition figures come from C-RT-L's sign-off run (RTL of `db0e48b`, flow of `af7954d`, working build) and top figures from the clean build of `d8a54f7` (B-RT-G), unless a run is named.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Rename throughput | 8.0 micro-ops per cycle | 8.000 | bench `+test=workload`, signoff bench check |
 | Insert throughput | 4.0 per cluster per cycle | 4.000 | bench `+test=workload` |
 | Rename-to-insert latency, idle | at most 8 cycles | 7 on the RTL; 7 on the final netlists of the full outline, zero delay | bench `+test=workload`, `make targets`, `make latency` |
-| Partition setup at SS | 0 ps | -209.1 ps (1,071 of 4,597 endpoints); TT and FF passing | C-RT-I, signoff |
-| Partition hold | 0 ps | SS passing; -12.3 ps at TT, -25.8 ps at FF (lane register SI pins) | C-RT-I, signoff |
+| Partition setup at SS | 0 ps | +16.2 ps; TT and FF passing (C-RT-I: -209.1 ps) | C-RT-L, signoff |
+| Partition hold | 0 ps | +4.5 ps at FF, +19.5 ps at TT, +31.5 ps at SS (C-RT-I: -25.8 ps at FF) | C-RT-L, signoff |
 | Top setup at SS | 0 ps | -213.3 ps (1,463 of 12,104 endpoints); TT and FF passing | B-RT-G, signoff |
 | Top hold | 0 ps | SS and TT passing; -7.1 ps at FF on 10 head-queue SI pins | B-RT-G, signoff |
-| Port skew | at most 62.5 ps | partition 108.7 ps at SS; top 45.9 ps | signoff clocks |
-| Clock slew at TT | at most 60 ps | partition 129.9 ps (13 pins); top 82.0 ps (72 pins) | signoff clocks |
+| Port skew | at most 62.5 ps | partition 43.0 ps at SS (C-RT-L); top 45.9 ps | signoff clocks |
+| Clock slew at TT | at most 60 ps | partition 127.9 ps (8 pins, C-RT-L); top 82.0 ps (72 pins) | signoff clocks |
 | Global route overflow | 0 | 0 at both levels | flow logs |
-| Router markers | 0 | 0 partition after 22 passes; top 1,203 after seven passes | flow logs |
-| DRC (kit deck) | 0 | 0 partition; 93 top, in the strip of the router's markers | signoff drc |
-| LVS | matched | partition passes; top 114 shorts from the unfinished route | signoff lvs |
+| Router markers | 0 | 0 partition after 14 passes (C-RT-L); top 1,203 after seven passes | flow logs |
+| DRC (kit deck) | 0 | 0 partition (C-RT-L); 93 top, in the strip of the router's markers | signoff drc |
+| LVS | matched | partition passes (C-RT-L); top 114 shorts from the unfinished route | signoff lvs |
 | Flat timing across the hierarchy | as the levels | setup -214.4 ps at SS, crossing paths -122.1 ps (reset into the partitions' clock-gate enables); hold -25.8 ps at FF, crossing -8.8 ps | `make flat-timing` |
-| SLVT share | at most 35% | 0.0% partition, 1.3% top, 0.4% whole block | `make targets` |
+| SLVT share | at most 35% | 3.8% partition (C-RT-L); 1.3% top, 0.4% whole block (B-RT-G) | flow figures, `make targets` |
 | Partition starting utilization | 50% | 50.0% | `make targets` |
 | Channels between partitions | at most 12 um | 9.72 um | `make targets` |
 | Layers | partition M1-M6, top M1-M7 | as required; nothing routed on M8 or M9 | signoff routing |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | 0.49% partition, 1.17% top, 1.67% together (VDD; VSS 0.47%, 1.09%, 1.56%) | signoff ir, `make targets` |
-| Power at TT on the workload | none set | 27.15 mW partition (22.64 mW macros); 171.9 mW top with the partitions (157.0 mW macros) | signoff power |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.724% VDD, 0.550% VSS (C-RT-L; C-RT-I 0.49%); top 1.17%, 1.67% together on C-RT-I's views (B-RT-G) | signoff ir, `make targets` |
+| Power at TT on the workload | none set | 31.3 mW partition (22.7 mW macros, C-RT-L); 171.9 mW top with the partitions (157.0 mW macros, B-RT-G) | signoff power |
 | Scan chains | 21, every scan flop on one | 21 of 21 shift (13,498 flops) | `make scan-sim` |
 | Code coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage check |
-| Mutants | 85% all, 70% control | top 100% and 95%; partition 30 of 30 and 17 of 20 with its own bench | signoff mutants (partition at `4b0efeb`) |
+| Mutants | 85% all, 70% control | top 93.3% and 95%; partition 93.3% and 80% with its own bench | signoff mutants on the RTL of `db0e48b` |
 | Die, full outline | at most 75,332 um2 | 336.15 x 224.10 um (75,331 um2) | B-RT-G |
 | Die, ceded outline | north 8% ceded | 336.15 x 206.172 um (69,305 um2), pins equal to the full outline's | B-RT-J floorplan, `make bank-compare-pins` |
 | Partition model against flat timing | within a few ps | up to 47.2 ps optimistic (slow setup, rst_n) | `make model-check` on C-RT-I |
-| Partition cells | about 22,000 | 22,089 logic cells (QUEUE_DEPTH 32) | runs/cluster_depth.rst |
+| Partition cells | about 22,000 | 23,498 logic cells, 26,653 after synthesis (QUEUE_DEPTH 32; 22,089 logic cells before `db0e48b`) | C-RT-L, signoff size |
 | Top's own cells | 45,020 at RTL freeze (limit 90,000) | 39,623 logic cells, 45,008 after synthesis | B-RT-G, signoff size |
 
 Closed: the specification, interface, review table, integration notes (with the sizing of the
 top by unit) and implementation notes; the Python reference model and its tests; two Rumur
 models (`make model`); the RTL of both levels (frozen at `4b286e4`, with the partition's reset
-register of `8b63280`); the self-checking top-level testbench (eleven runs) and the partition's
-own bench (ten runs), both at 100% line and branch coverage and in CI; the four-state check; SDC
-of both levels in func and shift mode; the flow of both levels from synthesis to GDS and timing
-views, as scripted stages, and the ceded outline's build from the full outline's files; `make
-signoff` from a clean checkout; the hand-off views (`make views`); the project's scripts (scan
-shift, flat timing, targets, pin comparison, model check, latency, sizing), each seen to fail on
-a bad input; in the clean build of `d8a54f7`, the partition's route and GDS (signoff's drc, lvs,
-routing, grid, placement, macros, power, ir, equiv, rtl, gatesim, structure and crossings pass)
-and the top's static drop, macros, power, crossings, port skew and mutants; CI.
+register of `8b63280` and the pick loop of `db0e48b`); the self-checking top-level testbench
+(eleven runs) and the partition's own bench (ten runs), both at 100% line and branch coverage and
+in CI; the four-state check; SDC of both levels in func and shift mode; the flow of both levels
+from synthesis to GDS and timing views, as scripted stages, and the ceded outline's build from
+the full outline's files; `make signoff` from a clean checkout; the hand-off views (`make
+views`); the project's scripts (scan shift, flat timing, targets, pin comparison, model check,
+latency, sizing), each seen to fail on a bad input; in C-RT-L, the partition's setup, hold,
+port skew, route, GDS, DRC, LVS, equivalence, crossings, gate-level bench, power and mutants;
+in the clean build of `d8a54f7`, the top's static drop, macros, power, crossings, port skew and
+mutants; CI.
 
-Open: a routed database of either level with the closure round's flow (C-RT-J's router did not
-converge, nor did B-RT-I's, with markers in the west 40 um); so timing, clock slew, slew pins,
-the top's DRC and LVS and flat timing at both levels rest on the clean build's misses; the
-partition's timing models read up to 47.2 ps optimistic against its flat timing; the ceded
-outline has not been routed or signed off; three surviving control mutants in the partition;
-release 1.0. signoff/pending lists each miss with its figure.
+Open: the partition's clock slew, static drop and slew pins (C-RT-L), and its runs/signoff.csv
+row; every top-level miss of B-RT-G, since the top has not run on C-RT-L's routed views; flat
+timing, the scan shift simulation and the target scripts on the new partition; the partition's
+timing models, which read up to 47.2 ps optimistic against its flat timing (C-RT-I); the ceded
+outline's route and sign-off; the surviving mutants listed in signoff/pending; release 1.0.
+signoff/pending lists each miss with its figure.
 
 ## Use
 
