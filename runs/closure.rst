@@ -438,6 +438,37 @@ routed partition's views. Every overflow lies on one net, from u_cluster2's
 scan_out[3] on its south edge to the scan output buffer at x = 209 um on the
 die's south edge, routed straight across u_cluster3, where no track is free.
 
+Top on the routed partition (B-RT-L)
+====================================
+
+B-RT-L ran the top's flow as committed (the top's stages are those of
+db0e48b) on C-RT-L's final views, to global route.
+
+==========  ========  ==========  ========  ======  ==========  ========  ======
+Run         Stage     WNS (ps)    TNS (ps)  Hold    Cells       Area      SLVT
+                                            (ps)                (um2)
+==========  ========  ==========  ========  ======  ==========  ========  ======
+B-RT-I      place     -2.0        -6        -29.2   47,787      6,196.4   n/a
+B-RT-L      place     -6.9        -201      -31.4   48,701      6,288.1   n/a
+B-RT-I      tree      -258.3      -159,695  -115.4  49,553      6,511.9   2.6%
+B-RT-L      tree      -292.6      -170,611  -61.2   50,776      6,634.7   4.7%
+B-RT-I      cts       -71.2       -29,798   -24.0   51,204      6,684.3   12.5%
+B-RT-L      cts       -112.0      -56,455   +7.4    52,849      6,869.9   15.3%
+B-RT-I      grt       -0.3        -0.3      +12.0   51,600      6,721.1   14.2%
+B-RT-L      grt       -16.4       -143      +7.3    53,279      6,908.0   16.2%
+==========  ========  ==========  ========  ======  ==========  ========  ======
+
+The tree stage balanced 767 leaves behind 137 gates with 964 buffers (leaf
+spread 153.2 to 72.0 ps), and the repair stage added 1,781 hold cells. The
+worst paths at global route run inside crossbar 3, from a valid register
+through the start choice to the lane registers, with the clocks balanced
+(at the repair stage, launch at 575 ps and capture at 562 ps), so the start
+choice's own depth (1,291 ps of data at the repair stage) is what misses.
+Global route left 139 overflows on two nets that cross the partition column
+from north to south: u_cluster2's scan_out[3] to its output buffer, and a
+repair buffer's net at x = 193 to 208 um between y = 105 and 153 um. Over the
+partitions no vertical track is free to the global router.
+
 Findings that remain
 ====================
 
@@ -456,10 +487,10 @@ The partition's remaining misses are listed here with what each points at.
   the repair stage on the routed database buffered on a copy of C-RT-L,
   not yet through sign-off.
 
-At the top, B-RT-K was run on placement views, so its timing does not
-judge the top's flow. Its one overflowing net shows that the scan outputs of
-the northern partitions must reach the south edge around the partitions
-below them. The crossbar path at its repair stage, where the gated lane
+At the top, B-RT-L's overflows show that nets from the northern partitions
+to the south edge, the scan outputs first, must be routed around the
+partitions below them, or that a vertical layer must be kept free over the
+partition column. The crossbar path at its repair stage, where the gated lane
 registers launch after the ungated valid registers, repeats the class of
 B-RT-G's worst path (C5), and B-RT-I's router markers in the west 40 um
 (C6) have not been examined further in this round.

@@ -67,6 +67,7 @@ B-RT-J    dq_bank     8b63280      32     8_1_grt   -13.9        -16       +12.0
 C-RT-L    dq_cluster  db0e48b      32     8_1_grt   +11.0        0         +0.4      0         3801         n/a
 C-RT-L    dq_cluster  db0e48b      32     final     +16.2        0         +4.5      0         3812         0 / 0
 B-RT-K    dq_bank     db0e48b      32     8_1_grt   -139.8       -97218    +3.3      136       6939         stopped
+B-RT-L    dq_bank     db0e48b      32     8_1_grt   -16.4        -143      +7.3      139       6908         n/a
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -83,4 +84,4 @@ The records that follow explain the runs that decided something.
 * The first closure round: calibrated parasitics, branch balancing, the
   top's tree around a shared trunk, chains along clock-gate branches, and
   the ceded outline (C-RT-J, C-RT-K, B-RT-I, B-RT-J), and the pick loop's
-  restructure (C-RT-L, B-RT-K): closure.rst
+  restructure (C-RT-L, B-RT-K, B-RT-L): closure.rst

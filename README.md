@@ -47,10 +47,10 @@ The closure round (runs/closure.rst) has so far:
   not yet through sign-off), the ceded outline's build,
   `make views`, `make model-check`, `make latency` and `make sizing`.
 
-The top has not yet run on C-RT-L's routed views. B-RT-K, on views from C-RT-L's placement
-with no tree inside the partition, read -139.8 ps at global route with 136 overflows, all on
-one scan net routed across the southmost partition. The top's own misses (the crossbar's gated
-branch launching after its ungated registers, west-edge router markers in B-RT-I) are next.
+The top has run on C-RT-L's routed views to global route only (B-RT-L): setup -16.4 ps inside
+a crossbar's start choice, hold +7.3 ps, 16.2% SLVT, and 139 overflows on two nets that cross
+the partition column from north to south. Those nets, the crossbar's depth and B-RT-I's
+west-edge router markers are the top's next work.
 CI (`make ci`) passed on a clean clone of `db0e48b` with an empty HOME in 33 minutes, with
 other runs on the machine (`d0ad1a1`: 22 minutes). A run on `3f02cd8` had failed once when
 Yosys crashed while reading the RTL for signoff's mutants (malloc: unaligned tcache chunk); three
@@ -110,7 +110,8 @@ in the clean build of `d8a54f7`, the top's static drop, macros, power, crossings
 mutants; CI.
 
 Open: the partition's clock slew, static drop and slew pins (C-RT-L), and its runs/signoff.csv
-row; every top-level miss of B-RT-G, since the top has not run on C-RT-L's routed views; flat
+row; every top-level miss of B-RT-G, since the top has reached only global route on C-RT-L's views
+(B-RT-L: -16.4 ps, 139 overflows); flat
 timing, the scan shift simulation and the target scripts on the new partition; the partition's
 timing models, which read up to 47.2 ps optimistic against its flat timing (C-RT-I); the ceded
 outline's route and sign-off; the surviving mutants listed in signoff/pending; release 1.0.
