@@ -413,8 +413,24 @@ A first version removed only the wires of the 27 nets on those cells, and
 the router then took every net up again over the old wires, with over a
 million markers at 60% of its first pass, so it was stopped. With every
 wire removed the route followed C-RT-L's own (28,537 and 10,405 markers after
-two passes, against 28,264 and 10,417). That route had not finished at this
-record, so the stage's result has not yet been through sign-off.
+two passes, against 28,264 and 10,417) and ended with no marker after 15
+passes. The final stage and signoff then ran on it:
+
+==============================  ==================  ==========================
+Item                            Limit               C-RT-L after 8_2_eco
+==============================  ==================  ==========================
+Setup, func, SS                 0 ps                +10.9 ps
+Hold, func, FF                  0 ps                +12.2 ps
+Port skew, SS                   at most 62.5 ps     46.0 ps
+Clock slew, TT                  at most 60 ps       135.5 ps (8 of 2,121 pins)
+Slew, SS                        at most 320 ps      pass
+Static drop, VDD                at most 0.5%        0.724%
+DRC, LVS, equivalence, routing  clean               pass
+==============================  ==================  ==========================
+
+The slew item passes and its pending row is removed. Clock slew and the
+static drop remain, the clock slew 7.6 ps worse on the same eight pins after
+the reroute.
 
 Top on the new partition (B-RT-K)
 =================================
@@ -472,7 +488,7 @@ partitions no vertical track is free to the global router.
 Findings that remain
 ====================
 
-The partition's remaining misses are listed here with what each points at.
+The partition's misses are listed here with what each points at.
 
 * Clock slew (dq_cluster:clocks). The builder clustered eight lane 3
   registers, which placement put beside bank 3's payload macro, onto a leaf
@@ -483,9 +499,8 @@ The partition's remaining misses are listed here with what each points at.
   452 branch-balance buffers, which switch every cycle and stand in clusters
   at their gates. Fewer, stronger balance cells spread along each branch, or
   a denser grid over the queue, are the candidates.
-* Slew (dq_cluster:electrical). Three data pins of placement buffers, which
-  the repair stage on the routed database buffered on a copy of C-RT-L,
-  not yet through sign-off.
+* Slew. Three data pins of placement buffers, which the repair stage on
+  the routed database buffered, so the item now passes.
 
 At the top, B-RT-L's overflows show that nets from the northern partitions
 to the south edge, the scan outputs first, must be routed around the

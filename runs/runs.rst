@@ -66,6 +66,7 @@ C-RT-K    dq_cluster  8b63280      32     8_1_grt   -61.5        -802      +9.6 
 B-RT-J    dq_bank     8b63280      32     8_1_grt   -13.9        -16       +12.0     0         6838         n/a
 C-RT-L    dq_cluster  db0e48b      32     8_1_grt   +11.0        0         +0.4      0         3801         n/a
 C-RT-L    dq_cluster  db0e48b      32     final     +16.2        0         +4.5      0         3812         0 / 0
+C-RT-L    dq_cluster  db0e48b      32     8_2_eco   +10.9        0         +12.2     0         3813         0 / 0
 B-RT-K    dq_bank     db0e48b      32     8_1_grt   -139.8       -97218    +3.3      136       6939         stopped
 B-RT-L    dq_bank     db0e48b      32     8_1_grt   -16.4        -143      +7.3      139       6908         n/a
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============

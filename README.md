@@ -19,11 +19,11 @@ report. runs/ holds the run table and the records of the runs that decided somet
 ## Status
 
 **Neither level is signed off, and release 1.0 is not made.** The partition's latest sign-off
-run is C-RT-L (RTL of `db0e48b`, flow of `af7954d`, in a working build rather than a clean
-checkout): setup (+16.2 ps at SS), hold (+4.5 ps at FF), port skew, routing, DRC, LVS,
-equivalence, power and mutants pass, and three items miss: clock slew (127.9 ps on eight lane 3
-registers at the end of one long leaf), the static drop (0.724% against the partition's 0.5%,
-among the tree's branch-balance buffers) and slew (three data pins up to 337.7 ps). The top's
+run is C-RT-L after its repair stage (RTL of `db0e48b`, flow of `6ae6570`, in a working build
+rather than a clean checkout): setup (+10.9 ps at SS), hold (+12.2 ps at FF), port skew, slew,
+routing, DRC, LVS, equivalence, power and mutants pass, and two items miss: clock slew (135.5 ps
+on eight lane 3 registers at the end of one long leaf) and the static drop (0.724% against the
+partition's 0.5%, among the tree's branch-balance buffers). The top's
 last sign-off run is still B-RT-G of the clean build of `d8a54f7` (runs/release_build.rst),
 OPEN on setup, hold, clock slew, slew, routing, DRC and LVS. Every miss stands in
 signoff/pending with its run.
@@ -43,16 +43,16 @@ The closure round (runs/closure.rst) has so far:
 - given each partition a reset register (`8b63280`) and a bench at its own ports;
 - fixed the final netlist, in which each branch-balance buffer and its output net had the
   same name (`af7954d`);
-- added a repair stage on the routed partition (8_2_eco, `6ae6570`; tried on a copy of C-RT-L,
-  not yet through sign-off), the ceded outline's build,
+- added a repair stage on the routed partition (8_2_eco, `6ae6570`), which cleared C-RT-L's
+  three slew pins and rerouted it clean in 15 passes, the ceded outline's build,
   `make views`, `make model-check`, `make latency` and `make sizing`.
 
 The top has run on C-RT-L's routed views to global route only (B-RT-L): setup -16.4 ps inside
 a crossbar's start choice, hold +7.3 ps, 16.2% SLVT, and 139 overflows on two nets that cross
 the partition column from north to south. Those nets, the crossbar's depth and B-RT-I's
 west-edge router markers are the top's next work.
-CI (`make ci`) passed on a clean clone of `db0e48b` with an empty HOME in 33 minutes, with
-other runs on the machine (`d0ad1a1`: 22 minutes). A run on `3f02cd8` had failed once when
+CI (`make ci`) passed on clean clones of `db0e48b` and `6ae6570` with an empty HOME in 33
+minutes each, with other runs on the machine (`d0ad1a1`: 22 minutes). A run on `3f02cd8` had failed once when
 Yosys crashed while reading the RTL for signoff's mutants (malloc: unaligned tcache chunk); three
 repeats passed.
 
@@ -62,21 +62,21 @@ keep-outs](doc/images/dq_cluster_final.png)
 ![Routed top (B-RT-G) without the power-only M8/M9 mesh, with the partitions' abstracts in the
 east column and the group-buffer macros in two columns at the west](doc/images/dq_bank_final.png)
 
-Partition figures come from C-RT-L's sign-off run (RTL of `db0e48b`, flow of `af7954d`, working build) and top figures from the clean build of `d8a54f7` (B-RT-G), unless a run is named.
+Partition figures come from C-RT-L's sign-off run after its repair stage (RTL of `db0e48b`, flow of `6ae6570`, working build) and top figures from the clean build of `d8a54f7` (B-RT-G), unless a run is named.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Rename throughput | 8.0 micro-ops per cycle | 8.000 | bench `+test=workload`, signoff bench check |
 | Insert throughput | 4.0 per cluster per cycle | 4.000 | bench `+test=workload` |
 | Rename-to-insert latency, idle | at most 8 cycles | 7 on the RTL; 7 on the final netlists of the full outline, zero delay | bench `+test=workload`, `make targets`, `make latency` |
-| Partition setup at SS | 0 ps | +16.2 ps; TT and FF passing (C-RT-I: -209.1 ps) | C-RT-L, signoff |
-| Partition hold | 0 ps | +4.5 ps at FF, +19.5 ps at TT, +31.5 ps at SS (C-RT-I: -25.8 ps at FF) | C-RT-L, signoff |
+| Partition setup at SS | 0 ps | +10.9 ps; TT and FF passing (C-RT-I: -209.1 ps) | C-RT-L, signoff |
+| Partition hold | 0 ps | +12.2 ps at FF, +19.5 ps at TT, +31.7 ps at SS (C-RT-I: -25.8 ps at FF) | C-RT-L, signoff |
 | Top setup at SS | 0 ps | -213.3 ps (1,463 of 12,104 endpoints); TT and FF passing | B-RT-G, signoff |
 | Top hold | 0 ps | SS and TT passing; -7.1 ps at FF on 10 head-queue SI pins | B-RT-G, signoff |
-| Port skew | at most 62.5 ps | partition 43.0 ps at SS (C-RT-L); top 45.9 ps | signoff clocks |
-| Clock slew at TT | at most 60 ps | partition 127.9 ps (8 pins, C-RT-L); top 82.0 ps (72 pins) | signoff clocks |
+| Port skew | at most 62.5 ps | partition 46.0 ps at SS (C-RT-L); top 45.9 ps | signoff clocks |
+| Clock slew at TT | at most 60 ps | partition 135.5 ps (8 pins, C-RT-L); top 82.0 ps (72 pins) | signoff clocks |
 | Global route overflow | 0 | 0 at both levels | flow logs |
-| Router markers | 0 | 0 partition after 14 passes (C-RT-L); top 1,203 after seven passes | flow logs |
+| Router markers | 0 | 0 partition after 14 passes, and after 15 in the repair stage's reroute (C-RT-L); top 1,203 after seven passes | flow logs |
 | DRC (kit deck) | 0 | 0 partition (C-RT-L); 93 top, in the strip of the router's markers | signoff drc |
 | LVS | matched | partition passes (C-RT-L); top 114 shorts from the unfinished route | signoff lvs |
 | Flat timing across the hierarchy | as the levels | setup -214.4 ps at SS, crossing paths -122.1 ps (reset into the partitions' clock-gate enables); hold -25.8 ps at FF, crossing -8.8 ps | `make flat-timing` |
@@ -105,12 +105,11 @@ from synthesis to GDS and timing views, as scripted stages, and the ceded outlin
 the full outline's files; `make signoff` from a clean checkout; the hand-off views (`make
 views`); the project's scripts (scan shift, flat timing, targets, pin comparison, model check,
 latency, sizing), each seen to fail on a bad input; in C-RT-L, the partition's setup, hold,
-port skew, route, GDS, DRC, LVS, equivalence, crossings, gate-level bench, power and mutants;
+port skew, slew, route, GDS, DRC, LVS, equivalence, crossings, gate-level bench, power and mutants;
 in the clean build of `d8a54f7`, the top's static drop, macros, power, crossings, port skew and
 mutants; CI.
 
-Open: the partition's clock slew, static drop and slew pins (C-RT-L), and its runs/signoff.csv
-row; every top-level miss of B-RT-G, since the top has reached only global route on C-RT-L's views
+Open: the partition's clock slew and static drop (C-RT-L), and its runs/signoff.csv row; every top-level miss of B-RT-G, since the top has reached only global route on C-RT-L's views
 (B-RT-L: -16.4 ps, 139 overflows); flat
 timing, the scan shift simulation and the target scripts on the new partition; the partition's
 timing models, which read up to 47.2 ps optimistic against its flat timing (C-RT-I); the ceded
