@@ -396,16 +396,15 @@ Known limitations
 
 Neither level is signed off. The misses on the pending list of sign-off that
 bear on integration are listed in the following table by their row, with
-their figures from the clean build of d8a54f7.
+the partition's figures from run C-RT-L and the top's from the clean build
+of d8a54f7.
 
 ======================  =====================================================================
 Row                     Miss
 ======================  =====================================================================
-dq_cluster:slack        Setup -209.1 ps at SS (head-queue entry to entry), hold -12.3 ps at
-                        TT and -25.8 ps at FF on lane register scan inputs (C-RT-I)
-dq_cluster:clocks       Port skew 108.7 ps at SS against 62.5 ps, clock slew 129.9 ps at TT
-                        against 60 ps, both behind one lane's clock gate (C-RT-I)
-dq_cluster:electrical   13 pins over the 320 ps slew limit at SS (C-RT-I)
+dq_cluster:clocks       Clock slew 135.5 ps at TT against 60 ps on eight lane 3 registers on
+                        one long leaf (C-RT-L)
+dq_cluster:ir           Static drop 0.724% against the partition's 0.5% (C-RT-L)
 dq_bank:slack           Setup -213.3 ps at SS (steering to crossbar), hold -7.1 ps at FF on
                         10 head-queue scan inputs (B-RT-G)
 dq_bank:clocks          Clock slew 82.0 ps at TT on 72 of 5,024 clock pins (B-RT-G)
@@ -414,8 +413,8 @@ dq_bank:routing         1,203 router markers left in one strip west of the first
                         column (B-RT-G)
 dq_bank:drc             93 violations of the kit's deck in the same strip (B-RT-G)
 dq_bank:lvs             114 shorts from the unfinished route in that strip (B-RT-G)
-dq_bank:levels          The partition's sign-off run is open, not passed
-ceded_outline           The ceded outline is not built
+dq_bank:levels          The partition's sign-off run fails, not passed
+ceded_outline           The ceded outline is built to global route only (B-RT-J)
 credit_overreturn       An extra credit within capacity is flagged only once the scheduler
                         drains, so a scheduler that returns one credit too many can receive
                         one micro-op more than it holds in between

@@ -537,18 +537,18 @@ The derivation is given in the following table.
 =========================  ===================================================  ============
 Item                       Derivation                                           Result
 =========================  ===================================================  ============
-Partition cells            synthesis at depth 32, macros aside                  3,049 um2
+Partition cells            synthesis at depth 32, macros aside (db0e48b)        3,235 um2
 Partition macros           4 x 8.36 x 28.00 um                                  936 um2
-Partition core             (3,049 + 936) / 0.50                                 7,970 um2
-Partition core outline     140 rows of 0.27 um, 210.9 x 37.8 um                 7,971 um2
-Partition outline          core with a margin of 1.08 um on every side          213.0 x 39.96 um
+Partition core             (3,235 + 936) / 0.50                                 8,342 um2
+Partition core outline     140 rows of 0.27 um, 220.8 x 37.8 um                 8,344 um2
+Partition outline          core with a margin of 1.08 um on every side          222.9 x 39.96 um
 Payload macro row          4 x 8.36 + 3 x 14 um channels                        75.4 um
 Partition column           4 x 39.96 + 3 x 10 um channels                       189.8 um
 Top height                 (189.8 + 8 south + 8 north) / 0.92, rounded up       224 um
 Top width                  1.5 x 224                                            336 um
 Ceded height               0.92 x 224                                           206.1 um
-East strip                 port buffers and reset gates east of the column      4 um
-Top logic region           336 - 213.0 - 4 wide, 224 tall                       119 x 224 um
+East strip                 port buffers and reset gates east of the column      15.2 um
+Top logic region           west of the column, which stands at x = 98.1 um      19,550 um2
 Group-buffer columns       4 x 33.6 + 3 x 4 um gaps                             146.4 um
 =========================  ===================================================  ============
 
