@@ -52,9 +52,10 @@ a crossbar's start choice, hold +7.3 ps, 16.2% SLVT, and 139 overflows on two ne
 the partition column from north to south. Those nets, the crossbar's depth and B-RT-I's
 west-edge router markers are the top's next work.
 CI (`make ci`) passed on clean clones of `db0e48b` and `6ae6570` with an empty HOME in 33
-minutes each, with other runs on the machine (`d0ad1a1`: 22 minutes). A run on `3f02cd8` had failed once when
-Yosys crashed while reading the RTL for signoff's mutants (malloc: unaligned tcache chunk); three
-repeats passed.
+minutes each, with other runs on the machine (`d0ad1a1`: 22 minutes). Yosys crashed while reading the RTL for
+signoff's mutants (malloc: unaligned tcache chunk) in one run on `3f02cd8` and in one on
+`a979b30`, whose RTL is that of the passing runs; a repeat of the check passed each time. The
+crash is in the installed tool, and no workaround is applied.
 
 ![Routed partition (C-RT-L): the payload macros in one row in the east half, with their pin
 keep-outs](doc/images/dq_cluster_final.png)
