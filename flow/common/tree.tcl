@@ -144,6 +144,56 @@ proc macro_clock_buffer {macro leaf_output cell x y} {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf buffers
+# ----------------------------------------------------------------------------
+# The tree builder can leave a leaf buffer far from the registers it drives.
+# In C-RT-L, clkbuf_3_1_0_g_lane[3].lane_clk stood at x = 67 um and its
+# eight registers at x = 142 to 165 um, so the leaf wire ran 100 um and
+# those clock pins saw 135.5 ps of slew at TT against 60 ps. Each leaf
+# buffer that stands further than the given distance from the centre of its
+# register clock pins is moved to that centre; the long wire is then on the
+# net above it, driven by a buffer of the tree with one pin as its load.
+proc move_far_leaf_buffers {max_um} {
+  set limit [ord::microns_to_dbu $max_um]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    set leaf 1
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set load_inst [$load getInst]
+      if {[is_clock_repeater $load_inst] || [is_clock_gate $load_inst] ||
+          [[$load getMTerm] getSigType] ne "CLOCK"} {
+        set leaf 0
+        break
+      }
+      set box [$load getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+      incr sinks
+    }
+    if {!$leaf || $sinks == 0} continue
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set x [expr {$sum_x / $sinks}]
+    set y [expr {$sum_y / $sinks}]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance <= $limit} continue
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    puts [format "leaf buffer %s moved %.1f um to its %d registers" [$inst getName] \
+      [ord::dbu_to_microns $distance] $sinks]
+    incr moved
+  }
+  puts "figure leaf_buffers_moved $moved"
+}
+
+# ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
 # The RTL instantiates ICGx1 in RVT. In C-RT-I that gate drove g_lane[3]'s

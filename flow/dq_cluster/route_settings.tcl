@@ -33,6 +33,9 @@ set balance_buffer      BUFx4_ASAP7_75t_L
 set balance_wide_buffer BUFx8_ASAP7_75t_L
 set balance_tolerance   5.0
 set macro_clock_lead    40.0
+# A leaf buffer further than this from the centre of its registers is moved
+# there (move_far_leaf_buffers).
+set leaf_buffer_reach   25.0
 
 # ----------------------------------------------------------------------------
 # Routing stages

@@ -31,6 +31,7 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 attach_macro_clocks $macro_clocks $macro_clock_buffer
+move_far_leaf_buffers $leaf_buffer_reach
 
 # After the tree each gate drives only its branch's root buffer, which the
 # builder puts at the centre of the branch. The gate goes beside it, so that
