@@ -38,7 +38,7 @@ Stage  Database     Work
 8      8_1_grt      Global route and repair
 8      8_route      Detailed route
 8      8_2_eco      Slew and hold repair on extracted parasitics, with
-                    the touched nets routed again (partition)
+                    the design routed again on its guides
 9      final        Fill, final database, DEF, netlist and SPEF
 10     views        Abstract and one timing view per corner (partition)
 =====  ===========  ===================================================

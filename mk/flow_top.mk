@@ -4,6 +4,7 @@
 BANK_DIR       = $(BUILD)/dq_bank
 BANK_OUTLINE  ?= full
 BANK_STAGES    = $(BANK_DIR)/$(BANK_OUTLINE)
+BANK_STAMPS    = $(BANK_STAGES)/stamps
 BANK_ORFS      = $(abspath $(BANK_DIR))/orfs
 BANK_CONFIG    = $(abspath flow/dq_bank/config.mk)
 BANK_THREADS  ?= 4
@@ -47,10 +48,11 @@ BANK_RTL       = rtl/dq_sync.sv rtl/dq_reset_sync.sv rtl/dq_clock_gate.sv rtl/dq
 BANK_VIEWS     = $(CLUSTER_VIEWS)/dq_cluster.lef $(CLUSTER_VIEWS)/dq_cluster_slow.lib \
                  $(CLUSTER_VIEWS)/dq_cluster_fast.lib
 BANK_SCRIPTS   = flow/dq_bank/setup.tcl flow/dq_bank/flow.sdc constraints/dq_bank_func.sdc
-BANK_LATE      = flow/dq_bank/open.tcl flow/dq_bank/settings.tcl flow/common/stage.tcl $(BANK_SCRIPTS)
+BANK_EARLY     = flow/dq_bank/config.mk flow/common/stage.tcl flow/common/platform.tcl $(BANK_SCRIPTS)
+BANK_LATE      = flow/dq_bank/open.tcl flow/dq_bank/settings.tcl $(BANK_EARLY)
 
 .PHONY: bank-synth bank-floorplan bank-pins bank-scan bank-pdn bank-place bank-tree bank-cts bank-grt \
-        bank-route bank-final bank-gds bank-check clean-bank
+        bank-route bank-eco bank-final bank-gds bank-check clean-bank
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -60,7 +62,12 @@ bank-synth: $(BANK_DIR)/1_synth.v
 # The partition is a black box to synthesis and to the floorplan, whose
 # ports and size do not move when its views are written again. The views are
 # read for timing from the clock tree on, so that stage depends on them.
-$(BANK_DIR)/1_synth.v: $(BANK_RTL) flow/dq_bank/config.mk constraints/dq_bank_func.sdc | $(BANK_VIEWS)
+BANK_SETTINGS = BANK_THREADS=$(BANK_THREADS) BANK_OUTLINE=$(BANK_OUTLINE) $(FLOW_HOME)
+
+$(BANK_DIR)/stamps/1_synth: FORCE
+	$(call stamp,$(BANK_RTL) flow/dq_bank/config.mk constraints/dq_bank_func.sdc flow/common/orfs.mk,$(FLOW_HOME))
+
+$(BANK_DIR)/1_synth.v: $(BANK_DIR)/stamps/1_synth | $(BANK_VIEWS)
 	mkdir -p $(BANK_ORFS) $(BANK_DIR)/reports
 	$(BANK_ORFS_MAKE) BANK_VERILOG="$(abspath $(BANK_RTL))" clean_synth synth \
 	  > $(BANK_DIR)/1_synth.log 2>&1 || (tail -40 $(BANK_DIR)/1_synth.log; exit 1)
@@ -108,26 +115,41 @@ bank-scan:      $(BANK_STAGES)/4_scan.odb
 bank-pdn:       $(BANK_STAGES)/5_pdn.odb
 bank-place:     $(BANK_STAGES)/6_place.odb
 
-$(BANK_STAGES)/2_floorplan.odb: $(BANK_SYNTH_INPUT) flow/dq_bank/floorplan.tcl $(BANK_SCRIPTS)
+$(BANK_STAMPS)/2_floorplan: FORCE
+	$(call stamp,flow/dq_bank/floorplan.tcl $(BANK_EARLY),$(BANK_SETTINGS))
+
+$(BANK_STAGES)/2_floorplan.odb: $(BANK_SYNTH_INPUT) $(BANK_STAMPS)/2_floorplan
 	$(call bank_run,flow/dq_bank/floorplan.tcl,2_floorplan)
 
 # The ceded outline's pins are held to the full outline's as soon as they
 # are placed. The reference database is read as it stands and never built
 # from here, and a missing one fails the stage.
-$(BANK_STAGES)/3_pins.odb: $(BANK_STAGES)/2_floorplan.odb flow/dq_bank/pins.tcl
+$(BANK_STAMPS)/3_pins: FORCE
+	$(call stamp,flow/dq_bank/pins.tcl $(BANK_EARLY),$(BANK_SETTINGS))
+
+$(BANK_STAGES)/3_pins.odb: $(BANK_STAGES)/2_floorplan.odb $(BANK_STAMPS)/3_pins
 	$(call bank_run,flow/dq_bank/pins.tcl,3_pins)
 ifeq ($(BANK_OUTLINE),ceded)
 	( $(call compare_pins,$(BANK_DIR)/full/3_pins.odb,$@,$(BANK_STAGES)/logs/3_pins_compare.log) ) \
 	  || (rm -f $@; exit 1)
 endif
 
-$(BANK_STAGES)/4_scan.odb: $(BANK_STAGES)/3_pins.odb flow/dq_bank/scan.tcl flow/common/scan.tcl
+$(BANK_STAMPS)/4_scan: FORCE
+	$(call stamp,flow/dq_bank/scan.tcl flow/common/scan.tcl $(BANK_EARLY),$(BANK_SETTINGS))
+
+$(BANK_STAGES)/4_scan.odb: $(BANK_STAGES)/3_pins.odb $(BANK_STAMPS)/4_scan
 	$(call bank_run,flow/dq_bank/scan.tcl,4_scan)
 
-$(BANK_STAGES)/5_pdn.odb: $(BANK_STAGES)/4_scan.odb flow/dq_bank/pdn.tcl
+$(BANK_STAMPS)/5_pdn: FORCE
+	$(call stamp,flow/dq_bank/pdn.tcl $(BANK_EARLY),$(BANK_SETTINGS))
+
+$(BANK_STAGES)/5_pdn.odb: $(BANK_STAGES)/4_scan.odb $(BANK_STAMPS)/5_pdn
 	$(call bank_run,flow/dq_bank/pdn.tcl,5_pdn)
 
-$(BANK_STAGES)/6_place.odb: $(BANK_STAGES)/5_pdn.odb flow/dq_bank/place.tcl flow/common/scan.tcl
+$(BANK_STAMPS)/6_place: FORCE
+	$(call stamp,flow/dq_bank/place.tcl flow/common/scan.tcl $(BANK_EARLY),$(BANK_SETTINGS))
+
+$(BANK_STAGES)/6_place.odb: $(BANK_STAGES)/5_pdn.odb $(BANK_STAMPS)/6_place
 	$(call bank_run,flow/dq_bank/place.tcl,6_place)
 
 # ----------------------------------------------------------------------------
@@ -137,22 +159,46 @@ bank-tree:      $(BANK_STAGES)/7_1_tree.odb
 bank-cts:       $(BANK_STAGES)/7_cts.odb
 bank-grt:       $(BANK_STAGES)/8_1_grt.odb
 bank-route:     $(BANK_STAGES)/8_route.odb
+bank-eco:       $(BANK_STAGES)/8_2_eco.odb
 bank-final:     $(BANK_STAGES)/final.odb
 bank-gds:       $(BANK_STAGES)/final.gds
 
-$(BANK_STAGES)/7_1_tree.odb: $(BANK_STAGES)/6_place.odb flow/dq_bank/tree.tcl flow/common/tree.tcl $(BANK_LATE) $(BANK_PARTITION_INPUT)
+$(BANK_STAMPS)/7_1_tree: FORCE
+	$(call stamp,flow/dq_bank/tree.tcl flow/common/tree.tcl $(BANK_LATE) $(BANK_PARTITION_INPUT),$(BANK_SETTINGS))
+
+$(BANK_STAGES)/7_1_tree.odb: $(BANK_STAGES)/6_place.odb $(BANK_STAMPS)/7_1_tree
 	$(call bank_run,flow/dq_bank/tree.tcl,7_1_tree)
 
-$(BANK_STAGES)/7_cts.odb: $(BANK_STAGES)/7_1_tree.odb flow/dq_bank/cts.tcl flow/common/repair.tcl $(BANK_LATE)
+$(BANK_STAMPS)/7_cts: FORCE
+	$(call stamp,flow/dq_bank/cts.tcl flow/common/repair.tcl $(BANK_LATE),$(BANK_SETTINGS))
+
+$(BANK_STAGES)/7_cts.odb: $(BANK_STAGES)/7_1_tree.odb $(BANK_STAMPS)/7_cts
 	$(call bank_run,flow/dq_bank/cts.tcl,7_cts)
 
-$(BANK_STAGES)/8_1_grt.odb: $(BANK_STAGES)/7_cts.odb flow/dq_bank/grt.tcl flow/common/route.tcl $(BANK_LATE)
+$(BANK_STAMPS)/8_1_grt: FORCE
+	$(call stamp,flow/dq_bank/grt.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
+
+$(BANK_STAGES)/8_1_grt.odb: $(BANK_STAGES)/7_cts.odb $(BANK_STAMPS)/8_1_grt
 	$(call bank_run,flow/dq_bank/grt.tcl,8_1_grt)
 
-$(BANK_STAGES)/8_route.odb: $(BANK_STAGES)/8_1_grt.odb flow/dq_bank/route.tcl flow/common/route.tcl $(BANK_LATE)
+$(BANK_STAMPS)/8_route: FORCE
+	$(call stamp,flow/dq_bank/route.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
+
+$(BANK_STAGES)/8_route.odb: $(BANK_STAGES)/8_1_grt.odb $(BANK_STAMPS)/8_route
 	$(call bank_run,flow/dq_bank/route.tcl,8_route)
 
-$(BANK_STAGES)/final.odb: $(BANK_STAGES)/8_route.odb flow/dq_bank/final.tcl flow/common/route.tcl $(BANK_LATE)
+# The repair round on the routed database mends the slew and hold misses
+# that extraction shows, and routes the design again.
+$(BANK_STAMPS)/8_2_eco: FORCE
+	$(call stamp,flow/dq_bank/eco.tcl flow/common/eco.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
+
+$(BANK_STAGES)/8_2_eco.odb: $(BANK_STAGES)/8_route.odb $(BANK_STAMPS)/8_2_eco
+	$(call bank_run,flow/dq_bank/eco.tcl,8_2_eco)
+
+$(BANK_STAMPS)/9_final: FORCE
+	$(call stamp,flow/dq_bank/final.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
+
+$(BANK_STAGES)/final.odb: $(BANK_STAGES)/8_2_eco.odb $(BANK_STAMPS)/9_final
 	$(call bank_run,flow/dq_bank/final.tcl,9_final)
 
 $(BANK_STAGES)/final.def: $(BANK_STAGES)/final.odb

@@ -5,7 +5,7 @@ source $::env(PROJECT_DIR)/flow/dq_bank/open.tcl
 source $::env(PROJECT_DIR)/flow/common/route.tcl
 
 set ::clock_tree_built 1
-open_bank_stage 8_route
+open_bank_stage 8_2_eco
 
 # The fill list names the RVT fillers. Gaps beside LVT and SLVT cells need
 # fillers of the same threshold voltage (DPL-0050, no fillers found for

@@ -49,4 +49,7 @@ set layer_adjustment    0.10
 # the input registers (two passes on B-RT-C's global route, recorded with
 # B-RT-D).
 set router_iterations   6
+# The repair round after the route routes the whole design again on its
+# guides; the partition's took 15 passes to a clean route.
+set eco_router_iterations 16
 set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,16 @@
+# ============================================================================
+# eco.tcl : dq_bank repair after the detailed route
+# ============================================================================
+# The same round as the partition's (flow/common/eco.tcl): extraction, slew
+# and hold repair, legalization of the new and resized cells only, and a
+# detailed route of the whole design on the incremental global route.
+source $::env(PROJECT_DIR)/flow/dq_bank/open.tcl
+source $::env(PROJECT_DIR)/flow/common/route.tcl
+source $::env(PROJECT_DIR)/flow/common/eco.tcl
+
+set ::clock_tree_built 1
+open_bank_stage 8_route
+
+repair_routed_design $hold_margin $stage_dir/8_2_eco.spef
+route_in_detail 8_2_eco $eco_router_iterations
+save_stage 8_2_eco
