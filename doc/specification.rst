@@ -385,6 +385,8 @@ Occupancy counts       Per cluster a total (6 bits), four class counts     84 si
 Crossbar, 4 instances  Per cluster four lanes of 64 payload and 11 age     Per cluster four 8-way selects of 75 bits, a
                        bits and four valid bits (304)                      four-way rotation of four lanes, and the start
                                                                            choice from six sums of eight 6-bit counts
+                                                                           (four 6-bit costs and six comparisons since
+                                                                           the change noted under RTL Freeze)
 Registers and bridge   APB side 45 (read data, pready, pslverr, CTRL,      Address decode, read multiplexers, the two
                        access state), core side 95 (UOPS_IN and            32-bit counters' adders and the ERROR update
                        INSERTS_OUT, ERROR, the core's copy of CTRL,
@@ -712,4 +714,15 @@ Two changes have been made since, each for a report. 8b63280 gives each
 partition a register on rst_n, for flat timing's miss on the reset into the
 partitions' clock-gate enables. db0e48b rebuilds the partition's pick loop
 for depth with the same function cycle for cycle, for C-RT-K's setup miss
-of 61.5 ps at global route on the queue loop.
+of 61.5 ps at global route on the queue loop. A third change rebuilds each
+crossbar's start choice with the same function in every reachable state, for
+B-RT-L's setup miss of 16.4 ps at global route from a crossbar valid register
+through the start choice into the lane registers. Each start's cost is now
+summed once, with the loads still in the crossbar's registers as one-bit terms
+instead of a six-bit increment ahead of the class select, and the starts are
+ranked by six six-bit comparisons. A cost never exceeds the partition's total
+occupancy, which the room flag holds within QUEUE_DEPTH, so six bits carry it
+without a wrap. In a synthesis of the crossbar alone with the flow's ABC
+script, timed at the slow corner without wires, its worst path into the lane
+registers fell from 902.8 to 771.9 ps and the module from 5,833 to 4,267
+cells. The sizing table above is of the RTL of d8a54f7.

@@ -24,44 +24,51 @@ module dq_crossbar (
   //
   // The counts take this crossbar's loads one edge late, from its own
   // registers, so that the start choice does not feed the counters in the
-  // same cycle. The loads still in the registers are added back here, which
-  // gives the count as of the last edge.
+  // same cycle. The loads still in the registers are added back here, each
+  // as a one-bit term of a cost, which gives the count as of the last edge
+  // without a carry chain ahead of the class select.
+  //
+  // A cost sums distinct class-and-bank counts with their loads, so it never
+  // exceeds the cluster's total, which the room flag holds within QUEUE_DEPTH
+  // (at most 56). Six bits therefore carry every cost without a wrap.
   logic [3:0]           load_valid;
   logic [3:0]           slot_valid;
-  logic [3:0][3:0][5:0] count;
   logic [3:0][3:0][5:0] slot_count;
+  logic [3:0][3:0]      slot_load;
+  logic [3:0][5:0]      cost;
+  logic [3:0][3:0]      beats;
   logic [3:0]           start;
 
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      for (int b = 0; b < 4; b++) begin
-        count[q][b] = bank_count[q][b] + 6'(xbar_valid[b] && xbar_class[b] == 2'(q));
-      end
-    end
+    // Slot counts and loads
     for (int j = 0; j < 4; j++) begin
       slot_valid[j] = |slot_lane[j];
-      slot_count[j] = slot_valid[j] ? count[slot_class[j]] : '0;
+      slot_count[j] = slot_valid[j] ? bank_count[slot_class[j]] : '0;
+      for (int b = 0; b < 4; b++) begin
+        slot_load[j][b] = slot_valid[j] && xbar_valid[b] && xbar_class[b] == slot_class[j];
+      end
     end
 
-    // Start s loses to start t when t costs less, or as much with t below s.
-    // Each pair is the sign of one eight-term sum, so the costs themselves
-    // are never carried out.
+    // Cost of each start
     for (int s = 0; s < 4; s++) begin
-      start[s] = 1'b1;
+      cost[s] = 6'd0;
+      for (int j = 0; j < 4; j++) begin
+        cost[s] = cost[s] + slot_count[j][(s + j) % 4] + 6'(slot_load[j][(s + j) % 4]);
+      end
     end
-    for (int t = 0; t < 4; t++) begin
-      for (int s = t + 1; s < 4; s++) begin
-        logic [8:0] difference;
-        difference = 9'd0;
-        for (int j = 0; j < 4; j++) begin
-          difference = difference + 9'(slot_count[j][(s + j) % 4]) - 9'(slot_count[j][(t + j) % 4]);
-        end
-        if (difference[8]) begin
-          start[t] = 1'b0;
+
+    // Start s beats start t when it costs less, or as much with s below t.
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (t < s) begin
+          beats[s][t] = cost[s] < cost[t];
+        end else if (t > s) begin
+          beats[s][t] = cost[s] <= cost[t];
         end else begin
-          start[s] = 1'b0;
+          beats[s][t] = 1'b1;
         end
       end
+      start[s] = &beats[s];
     end
   end
 
