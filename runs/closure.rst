@@ -480,10 +480,102 @@ worst paths at global route run inside crossbar 3, from a valid register
 through the start choice to the lane registers, with the clocks balanced
 (at the repair stage, launch at 575 ps and capture at 562 ps), so the start
 choice's own depth (1,291 ps of data at the repair stage) is what misses.
-Global route left 139 overflows on two nets that cross the partition column
-from north to south: u_cluster2's scan_out[3] to its output buffer, and a
-repair buffer's net at x = 193 to 208 um between y = 105 and 153 um. Over the
-partitions no vertical track is free to the global router.
+The first global route left 139 overflows on two nets that cross the
+partition column from north to south: u_cluster2's scan_out[3] to its output
+buffer, and a repair buffer's net at x = 193 to 208 um between y = 105 and
+153 um. Both were routed on M3 over a partition, where the abstract leaves
+no track. The stage's repair then routed them again incrementally, and in
+the guides that it wrote both go round: the first along the channel below
+u_cluster2 on M4, the second up the gap west of the partition column on M5.
+The stage reports the overflow of its first global route only.
+
+Top's detailed route (B-RT-L)
+=============================
+
+B-RT-L's global route was routed in detail by the top's route stage as
+committed (6 threads, capped at seven passes). The markers after each pass
+were 30,244, 10,173, 9,693, 3,580, 2,747, 2,517 and 2,359, in 2 hours 14
+minutes and with 24 GB at the peak. After the second pass the markers lay
+at the west edge (5,734 at x under 30 um) and among the top's logic between
+the group-buffer macros and the partitions (4,176 at x = 30 to 100 um), with
+263 further east. The last pass left 2,353 of its 2,359 markers in one
+patch, x under 35 um and y = 140 to 180 um: M2 shorts (443), end-of-line
+keep-outs on M2 to M4 (984), M3 and M4 shorts (294) and V3 cut spacing (88).
+
+The patch lies between the input fence and the west edges of the
+group-buffer macros of lanes 0 and 2 (x = 31.5 um), where each macro has
+all of its pins. At global route the bins there held 60 to 80% of their area
+in cells (x = 10 to 20 um, y = 130 to 180 um), against 35% for the top's
+cell area over its logic area as a whole. Of the 2,159 hold cells at global route, 1,050
+stood at x under 20 um, and tracing each back to its source gave 670 on ren_uop
+inputs and 352 behind head-queue entries. The ren_uop bits write the group
+buffer's macros directly, whose write data need 50 ps of hold at every
+corner against a minimum input delay of 0 ps, so each bit carries two to
+three hold buffers at the port.
+
+Crossbar start choice (C5, RTL)
+===============================
+
+B-RT-L's worst path at global route (-16.4 ps) ran from
+g_crossbar[3].u_crossbar.xbar_valid[2] through the six-bit increment that
+adds the crossbar's own loads to each count, the class select, the
+eight-term difference sums and the start into a lane register, with 1,149
+ps of data. ebe537f sums each start's cost once, with the loads as one-bit
+terms, and ranks the four costs by six comparisons. The function is the same
+in every reachable state, since a cost never exceeds the partition's total,
+which the room flag keeps within QUEUE_DEPTH. The crossbar was synthesized
+alone with the flow's ABC script and timed at SS without wires:
+
+=========================================  ==========  ======  =============
+Form                                       Worst (ps)  Cells   Area (um2)
+=========================================  ==========  ======  =============
+Difference sums (before)                   902.8       5,833   677.8
+Loads folded into the difference sums      944.8       5,846   714.6
+Costs first, 8-bit                         834.4       4,493   553.4
+Costs first, 6-bit (ebe537f)               771.9       4,267   530.9
+=========================================  ==========  ======  =============
+
+A Verilator comparison of the old and new module over 4.8 million cycles
+(six seeds, totals bounded at 63 and at 32) found no difference, and each of
+five seeded faults failed it. A bound checker in the top's eleven bench runs
+saw no cost above 28. signoff's lock, design, bench, coverage and mutants
+checks pass on ebe537f with the same survivors (22, 24 and control 96).
+
+Top on the new crossbar (B-RT-M)
+================================
+
+B-RT-M ran the top's flow of 1b73567 on the RTL of ebe537f and C-RT-L's
+final views (4 threads), to global route. Synthesis gave 38,395 cells
+against 45,020 at d8a54f7.
+
+==========  ========  ==========  ========  ======  ==========  ========  ======
+Run         Stage     WNS (ps)    TNS (ps)  Hold    Cells       Area      SLVT
+                                            (ps)                (um2)
+==========  ========  ==========  ========  ======  ==========  ========  ======
+B-RT-M      place     +1.2        0         -30.3   38,203      5,244.8   n/a
+B-RT-M      tree      -242.1      -61,669   -114.4  40,000      5,565.5   0.2%
+B-RT-M      cts       -70.6       -1,464    -17.4   41,944      5,768.2   6.6%
+B-RT-M      grt       -69.9       -1,354    +7.1    42,259      5,793.8   6.5%
+==========  ========  ==========  ========  ======  ==========  ========  ======
+
+The tree stage balanced 769 leaves behind 137 gates with 666 buffers (leaf
+spread 106.5 to 32.7 ps), and the first global route had no overflow. The
+crossbar no longer appears among the worst paths. The worst now run from
+rename inputs into the head queue's class logic in the same cycle: at global
+route ren_uop[126], a class bit of lane 1, passes three hold buffers put at
+the port for the macro write data (157 ps), then its port buffer and nine
+gates into u_head_queue.head_class_first[5], whose clock arrives 52 ps
+before the mean at which the input delay counts. At the repair stage the
+worst was ren_count[0] into head_class_all[16], without hold cells.
+
+A trial (session B-RT-M2, not kept) gave each input's hold-critical loads a
+buffer of their own and held the shared nets untouched during hold repair,
+when another load of the port had under 150 ps of setup slack. It split 9
+ports, and global route read -64.9 ps with the same ren_uop[126] path
+unchanged, since that port's other loads still had slack at the repair
+stage. The path wants its hold delay on the macro branch alone, a later
+clock at the head queue's port registers, or the rename inputs registered
+ahead of the class logic; each is left for the next round.
 
 Findings that remain
 ====================

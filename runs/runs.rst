@@ -69,6 +69,8 @@ C-RT-L    dq_cluster  db0e48b      32     final     +16.2        0         +4.5 
 C-RT-L    dq_cluster  db0e48b      32     8_2_eco   +10.9        0         +12.2     0         3813         0 / 0
 B-RT-K    dq_bank     db0e48b      32     8_1_grt   -139.8       -97218    +3.3      136       6939         stopped
 B-RT-L    dq_bank     db0e48b      32     8_1_grt   -16.4        -143      +7.3      139       6908         n/a
+B-RT-L    dq_bank     db0e48b      32     8_route   n/a          n/a       n/a       n/a       6908         2,359 / not run
+B-RT-M    dq_bank     ebe537f      32     8_1_grt   -69.9        -1354     +7.1      0         5794         n/a
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -85,4 +87,6 @@ The records that follow explain the runs that decided something.
 * The first closure round: calibrated parasitics, branch balancing, the
   top's tree around a shared trunk, chains along clock-gate branches, and
   the ceded outline (C-RT-J, C-RT-K, B-RT-I, B-RT-J), and the pick loop's
-  restructure (C-RT-L, B-RT-K, B-RT-L): closure.rst
+  restructure (C-RT-L, B-RT-K, B-RT-L), the top's detailed route (B-RT-L),
+  the crossbar's start choice (B-RT-M) and the partition's row-end straps
+  and leaf buffers (C-RT-M): closure.rst

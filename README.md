@@ -23,7 +23,9 @@ run is C-RT-L after its repair stage (RTL of `db0e48b`, flow of `6ae6570`, in a 
 rather than a clean checkout): setup (+10.9 ps at SS), hold (+12.2 ps at FF), port skew, slew,
 routing, DRC, LVS, equivalence, power and mutants pass, and two items miss: clock slew (135.5 ps
 on eight lane 3 registers at the end of one long leaf) and the static drop (0.724% against the
-partition's 0.5%, among the tree's branch-balance buffers). The top's
+partition's 0.5%, among the tree's branch-balance buffers). C-RT-M, the partition on the
+fixes of `7820beb`, had not finished its repair stage's route at this landing, so the
+partition's figures here are still C-RT-L's. The top's
 last sign-off run is still B-RT-G of the clean build of `d8a54f7` (runs/release_build.rst),
 OPEN on setup, hold, clock slew, slew, routing, DRC and LVS. Every miss stands in
 signoff/pending with its run.
@@ -45,14 +47,29 @@ The closure round (runs/closure.rst) has so far:
   same name (`af7954d`);
 - added a repair stage on the routed partition (8_2_eco, `6ae6570`), which cleared C-RT-L's
   three slew pins and rerouted it clean in 15 passes, the ceded outline's build,
-  `make views`, `make model-check`, `make latency` and `make sizing`.
+  `make views`, `make model-check`, `make latency` and `make sizing`;
+- given the partition's rows beside each payload macro an M5 strap pair at their ends, where
+  C-RT-L's worst drop lay 5.2 um from the nearest strap, and moved leaf buffers that the tree
+  builder left far from their registers to those registers (`7820beb`, for C-RT-L's drop and
+  clock slew);
+- rebuilt each crossbar's start choice from four costs with the same function in every
+  reachable state (`ebe537f`), for B-RT-L's worst path at global route. Synthesized alone and
+  timed without wires, the crossbar went from 902.8 to 771.9 ps and from 5,833 to 4,267 cells;
+- given the top a repair stage after its route and stages judged by content stamps (`1b73567`;
+  the top's repair stage has not run yet).
 
-The top has run on C-RT-L's routed views to global route only (B-RT-L): setup -16.4 ps inside
-a crossbar's start choice, hold +7.3 ps, 16.2% SLVT, and 139 overflows on two nets that cross
-the partition column from north to south. Those nets, the crossbar's depth and B-RT-I's
-west-edge router markers are the top's next work.
-CI (`make ci`) passed on clean clones of `db0e48b` and `6ae6570` with an empty HOME in 33
-minutes each, with other runs on the machine (`d0ad1a1`: 22 minutes). Yosys crashed while reading the RTL for
+The top's latest runs are on C-RT-L's views. B-RT-L (top of `db0e48b`) was routed in detail
+in seven passes and ended with 2,359 markers, all but six in one patch between the input
+fence and the west edges of the group-buffer macros of lanes 0 and 2 (x under 35 um,
+y = 140 to 180 um), where the cells fill 60 to 80% of their area and 1,050 hold cells stand,
+670 of them on ren_uop inputs that write the macros directly. Its first global route's 139
+overflows were routed round the partitions by the stage's own repair. B-RT-M (RTL of
+`ebe537f`, top flow of `1b73567`) reached global route with no overflow and -69.9 ps: the
+crossbar is gone from the worst paths, and what misses now are rename inputs into the head
+queue's class logic in the same cycle, behind the hold buffers that the macro write data get
+at the port. Those paths and the patch at the west edge are the top's next work.
+CI (`make ci`) passed on a clean clone of `ebe537f` with an empty HOME in 35 minutes, with
+other runs on the machine, as on `db0e48b` and `6ae6570` before. Yosys crashed while reading the RTL for
 signoff's mutants (malloc: unaligned tcache chunk) in one run on `3f02cd8` and in one on
 `a979b30`, whose RTL is that of the passing runs; a repeat of the check passed each time. The
 crash is in the installed tool, and no workaround is applied.
@@ -60,8 +77,9 @@ crash is in the installed tool, and no workaround is applied.
 ![Routed partition (C-RT-L): the payload macros in one row in the east half, with their pin
 keep-outs](doc/images/dq_cluster_final.png)
 
-![Routed top (B-RT-G) without the power-only M8/M9 mesh, with the partitions' abstracts in the
-east column and the group-buffer macros in two columns at the west](doc/images/dq_bank_final.png)
+![Top after detailed route (B-RT-L, 2,359 markers left), without the power-only M8/M9 mesh, made
+by scripts/layout_picture.py from its 8_route database: the partitions' abstracts in the east
+column and the group-buffer macros in two columns at the west](doc/images/dq_bank_route.png)
 
 Partition figures come from C-RT-L's sign-off run after its repair stage (RTL of `db0e48b`, flow of `6ae6570`, working build) and top figures from the clean build of `d8a54f7` (B-RT-G), unless a run is named.
 
@@ -76,8 +94,8 @@ Partition figures come from C-RT-L's sign-off run after its repair stage (RTL of
 | Top hold | 0 ps | SS and TT passing; -7.1 ps at FF on 10 head-queue SI pins | B-RT-G, signoff |
 | Port skew | at most 62.5 ps | partition 46.0 ps at SS (C-RT-L); top 45.9 ps | signoff clocks |
 | Clock slew at TT | at most 60 ps | partition 135.5 ps (8 pins, C-RT-L); top 82.0 ps (72 pins) | signoff clocks |
-| Global route overflow | 0 | 0 at both levels | flow logs |
-| Router markers | 0 | 0 partition after 14 passes, and after 15 in the repair stage's reroute (C-RT-L); top 1,203 after seven passes | flow logs |
+| Global route overflow | 0 | 0 at both levels (B-RT-M's first global route at the top) | flow logs |
+| Router markers | 0 | 0 partition after 14 passes, and after 15 in the repair stage's reroute (C-RT-L); top 1,203 after seven passes (B-RT-G), 2,359 after seven (B-RT-L, on C-RT-L's views) | flow logs |
 | DRC (kit deck) | 0 | 0 partition (C-RT-L); 93 top, in the strip of the router's markers | signoff drc |
 | LVS | matched | partition passes (C-RT-L); top 114 shorts from the unfinished route | signoff lvs |
 | Flat timing across the hierarchy | as the levels | setup -214.4 ps at SS, crossing paths -122.1 ps (reset into the partitions' clock-gate enables); hold -25.8 ps at FF, crossing -8.8 ps | `make flat-timing` |
@@ -111,7 +129,7 @@ in the clean build of `d8a54f7`, the top's static drop, macros, power, crossings
 mutants; CI.
 
 Open: the partition's clock slew and static drop (C-RT-L), and its runs/signoff.csv row; every top-level miss of B-RT-G, since the top has reached only global route on C-RT-L's views
-(B-RT-L: -16.4 ps, 139 overflows); flat
+(B-RT-L routed with 2,359 markers; B-RT-M at global route, -69.9 ps); flat
 timing, the scan shift simulation and the target scripts on the new partition; the partition's
 timing models, which read up to 47.2 ps optimistic against its flat timing (C-RT-I); the ceded
 outline's route and sign-off; the surviving mutants listed in signoff/pending; release 1.0.
