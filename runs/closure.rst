@@ -489,6 +489,72 @@ the guides that it wrote both go round: the first along the channel below
 u_cluster2 on M4, the second up the gap west of the partition column on M5.
 The stage reports the overflow of its first global route only.
 
+Partition drop and clock slew (C-RT-M)
+======================================
+
+C-RT-L's drop peaked at clock_balance10437 and macro_clock_buffer0, two
+BUFx4 at (130.4, 27.5 to 28.1 um), the first drawing 21.3 uW as the buffer
+of bank 0's macro clock pins. Both stood at the east end of a row segment
+that stops at bank 0's halo (x = 130.95 um), while the core's last M5 strap
+before the macro lay at x = 125.7 um: the current ran 5.2 um along the
+M1 and M2 rails to its first via up, which read 5.07 mV (0.724%) against an
+average drop of 0.32 mV. Every row segment beside a macro, and the core's
+east end, had such a stub. The grid stage now finds each row segment end
+with no VDD and VSS M5 strap within 1.35 um, adds a strap pair just inside
+it (seven on this floorplan) and fails if an end stays bare (7820beb).
+
+C-RT-L's eight slow clock pins were lane 3 registers at x = 142 to 165 um
+on the leaf clknet_3_1_0_g_lane[3].lane_clk, whose BUFx12f the tree builder
+had left at x = 67 um. The tree stage now moves every leaf buffer that
+stands more than 25 um from the centre of its registers to that centre,
+before the branches are balanced (7820beb). On C-RT-L's placement it moved
+four lane 3 leaf buffers (84.3 um the furthest), and the placement estimate
+of those pins' slew at SS fell from 168.7 ps to below the 83.5 ps of the
+worst remaining pin. The balancing then used 545 buffers (452 before).
+
+C-RT-M ran the partition flow of 7820beb on the RTL of db0e48b from the
+grid stage on (8 threads, working build). Its placement matched C-RT-L's.
+
+==========  ========  ==========  ========  ======  ==========  ========  ======
+Run         Stage     WNS (ps)    TNS (ps)  Hold    Cells       Area      SLVT
+                                            (ps)                (um2)
+==========  ========  ==========  ========  ======  ==========  ========  ======
+C-RT-M      place     +1.2        0         -9.0    27,972      3,606.9   0.3%
+C-RT-M      tree      -66.4       -2,664    -57.4   28,856      3,747.5   0.3%
+C-RT-M      cts       -7.1        -9        +6.8    29,282      3,791.0   4.0%
+C-RT-M      grt       +10.3       0         +11.2   29,488      3,806.8   4.5%
+C-RT-M      final     +20.3       0         +12.2   29,494      3,807.2   4.5%
+==========  ========  ==========  ========  ======  ==========  ========  ======
+
+Global route had no overflow. The detailed route ended its 25 passes with
+one marker (27,769, 10,328 and 9,253 after the first three), and the repair
+stage, which added 6 cells and routed the design again, ended with none
+after 17 passes. The partition's abstract came out byte for byte as
+C-RT-L's. signoff on the final database gave:
+
+==============================  ==================  ==========================
+Item                            Limit               C-RT-M
+==============================  ==================  ==========================
+Setup, func, SS                 0 ps                +20.3 ps
+Hold, func, FF                  0 ps                +12.2 ps
+Port skew, SS                   at most 62.5 ps     24.6 ps
+Clock slew, TT                  at most 60 ps       53.4 ps
+Static drop, VDD and VSS        at most 0.5%        0.496% and 0.47%
+DRC, LVS, equivalence, routing  clean               pass
+Power, TT workload              none set            31.4 mW (22.7 mW macros)
+Mutants                         85% and 70%         96.7% and 80.0%
+==============================  ==================  ==========================
+
+Every check passed apart from the record, for which runs/signoff.csv had
+not been written. The worst drop now lies at the payload macros' own supply
+pins (bank 0 at 3.47 mV), 0.03 mV inside the limit, and no longer at a row
+end. The rows dq_cluster:clocks, dq_cluster:ir and dq_cluster:record were
+removed, and signoff ran again on the same build with --record, which wrote
+the partition's figures to runs/signoff.csv and ended in SIGNOFF PASS for
+dq_cluster. Both runs were in the working build's copy of the tree, where
+the lock check has no locked limits to compare (N/A), so the partition's
+pass still has to be repeated from a clean checkout beside the lock.
+
 Top's detailed route (B-RT-L)
 =============================
 
@@ -580,24 +646,17 @@ ahead of the class logic; each is left for the next round.
 Findings that remain
 ====================
 
-The partition's misses are listed here with what each points at.
+The partition's misses of C-RT-L are closed in C-RT-M: its clock slew by
+the leaf buffers' move, its static drop by the straps at the row ends, and
+its slew by the repair stage after the route (closure of C-RT-L).
 
-* Clock slew (dq_cluster:clocks). The builder clustered eight lane 3
-  registers, which placement put beside bank 3's payload macro, onto a leaf
-  driven from near lane 3's gate, 80 to 100 um away. The tree stage needs
-  leaves built by location after the gates are placed, or a buffer at each
-  far cluster.
-* Static drop (dq_cluster:ir). The drop rose from 0.49% to 0.724% with the
-  452 branch-balance buffers, which switch every cycle and stand in clusters
-  at their gates. Fewer, stronger balance cells spread along each branch, or
-  a denser grid over the queue, are the candidates.
-* Slew. Three data pins of placement buffers, which the repair stage on
-  the routed database buffered, so the item now passes.
-
-At the top, B-RT-L's overflows show that nets from the northern partitions
-to the south edge, the scan outputs first, must be routed around the
-partitions below them, or that a vertical layer must be kept free over the
-partition column. The crossbar path at its repair stage, where the gated lane
-registers launch after the ungated valid registers, repeats the class of
-B-RT-G's worst path (C5), and B-RT-I's router markers in the west 40 um
-(C6) have not been examined further in this round.
+At the top, three findings remain, each recorded above. The rename inputs
+feed the head queue's class logic in the same cycle within a 0.5 ns input
+budget, and the hold buffers that the group buffer's write data need at the
+port sit on those paths (B-RT-M, -69.9 ps at global route). The hold cells
+and input registers crowd the strip between the input fence and the lane 0
+and 2 macros, where B-RT-L's route left 2,359 markers. The route stage's
+seven passes end before the router converges there, and the repair stage
+after it routes the whole design again. The nets that crossed the partition
+column in B-RT-L's first global route were routed round it by the stage's
+own repair, so no track over the partitions is needed.

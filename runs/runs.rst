@@ -71,6 +71,8 @@ B-RT-K    dq_bank     db0e48b      32     8_1_grt   -139.8       -97218    +3.3 
 B-RT-L    dq_bank     db0e48b      32     8_1_grt   -16.4        -143      +7.3      139       6908         n/a
 B-RT-L    dq_bank     db0e48b      32     8_route   n/a          n/a       n/a       n/a       6908         2,359 / not run
 B-RT-M    dq_bank     ebe537f      32     8_1_grt   -69.9        -1354     +7.1      0         5794         n/a
+C-RT-M    dq_cluster  db0e48b      32     8_1_grt   +10.3        0         +11.2     0         3807         n/a
+C-RT-M    dq_cluster  db0e48b      32     final     +20.3        0         +12.2     0         3807         0 / 0
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.

@@ -18,14 +18,13 @@ report. runs/ holds the run table and the records of the runs that decided somet
 
 ## Status
 
-**Neither level is signed off, and release 1.0 is not made.** The partition's latest sign-off
-run is C-RT-L after its repair stage (RTL of `db0e48b`, flow of `6ae6570`, in a working build
-rather than a clean checkout): setup (+10.9 ps at SS), hold (+12.2 ps at FF), port skew, slew,
-routing, DRC, LVS, equivalence, power and mutants pass, and two items miss: clock slew (135.5 ps
-on eight lane 3 registers at the end of one long leaf) and the static drop (0.724% against the
-partition's 0.5%, among the tree's branch-balance buffers). C-RT-M, the partition on the
-fixes of `7820beb`, had not finished its repair stage's route at this landing, so the
-partition's figures here are still C-RT-L's. The top's
+**The partition passes sign-off in a working build; the top is not signed off, and release 1.0
+is not made.** The partition's latest run is C-RT-M (RTL of `db0e48b`, flow of `7820beb`, in a
+working build rather than a clean checkout): signoff gives SIGNOFF PASS on dq_cluster, with
+setup +20.3 ps at SS, hold +12.2 ps at FF, clock slew 53.4 ps, port skew 24.6 ps, a static drop
+of 0.496% and a clean route, DRC and LVS, and its figures are recorded in runs/signoff.csv.
+The lock check had no locked limits to compare in that build's copy of the tree, so the pass
+is still to be repeated from a clean checkout beside them. The top's
 last sign-off run is still B-RT-G of the clean build of `d8a54f7` (runs/release_build.rst),
 OPEN on setup, hold, clock slew, slew, routing, DRC and LVS. Every miss stands in
 signoff/pending with its run.
@@ -74,64 +73,66 @@ signoff's mutants (malloc: unaligned tcache chunk) in one run on `3f02cd8` and i
 `a979b30`, whose RTL is that of the passing runs; a repeat of the check passed each time. The
 crash is in the installed tool, and no workaround is applied.
 
-![Routed partition (C-RT-L): the payload macros in one row in the east half, with their pin
+![Routed partition (C-RT-M): the payload macros in one row in the east half, with their pin
 keep-outs](doc/images/dq_cluster_final.png)
 
 ![Top after detailed route (B-RT-L, 2,359 markers left), without the power-only M8/M9 mesh, made
 by scripts/layout_picture.py from its 8_route database: the partitions' abstracts in the east
 column and the group-buffer macros in two columns at the west](doc/images/dq_bank_route.png)
 
-Partition figures come from C-RT-L's sign-off run after its repair stage (RTL of `db0e48b`, flow of `6ae6570`, working build) and top figures from the clean build of `d8a54f7` (B-RT-G), unless a run is named.
+Partition figures come from C-RT-M's sign-off run (RTL of `db0e48b`, flow of `7820beb`, working build) and top figures from the clean build of `d8a54f7` (B-RT-G), unless a run is named.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Rename throughput | 8.0 micro-ops per cycle | 8.000 | bench `+test=workload`, signoff bench check |
 | Insert throughput | 4.0 per cluster per cycle | 4.000 | bench `+test=workload` |
 | Rename-to-insert latency, idle | at most 8 cycles | 7 on the RTL; 7 on the final netlists of the full outline, zero delay | bench `+test=workload`, `make targets`, `make latency` |
-| Partition setup at SS | 0 ps | +10.9 ps; TT and FF passing (C-RT-I: -209.1 ps) | C-RT-L, signoff |
-| Partition hold | 0 ps | +12.2 ps at FF, +19.5 ps at TT, +31.7 ps at SS (C-RT-I: -25.8 ps at FF) | C-RT-L, signoff |
+| Partition setup at SS | 0 ps | +20.3 ps; TT and FF passing (C-RT-I: -209.1 ps) | C-RT-M, signoff |
+| Partition hold | 0 ps | +12.2 ps at FF, +19.2 ps at TT, +25.9 ps at SS (C-RT-I: -25.8 ps at FF) | C-RT-M, signoff |
 | Top setup at SS | 0 ps | -213.3 ps (1,463 of 12,104 endpoints); TT and FF passing | B-RT-G, signoff |
 | Top hold | 0 ps | SS and TT passing; -7.1 ps at FF on 10 head-queue SI pins | B-RT-G, signoff |
-| Port skew | at most 62.5 ps | partition 46.0 ps at SS (C-RT-L); top 45.9 ps | signoff clocks |
-| Clock slew at TT | at most 60 ps | partition 135.5 ps (8 pins, C-RT-L); top 82.0 ps (72 pins) | signoff clocks |
+| Port skew | at most 62.5 ps | partition 24.6 ps at SS (C-RT-M); top 45.9 ps | signoff clocks |
+| Clock slew at TT | at most 60 ps | partition 53.4 ps (C-RT-M; C-RT-L 135.5 ps on 8 pins); top 82.0 ps (72 pins) | signoff clocks |
 | Global route overflow | 0 | 0 at both levels (B-RT-M's first global route at the top) | flow logs |
-| Router markers | 0 | 0 partition after 14 passes, and after 15 in the repair stage's reroute (C-RT-L); top 1,203 after seven passes (B-RT-G), 2,359 after seven (B-RT-L, on C-RT-L's views) | flow logs |
-| DRC (kit deck) | 0 | 0 partition (C-RT-L); 93 top, in the strip of the router's markers | signoff drc |
-| LVS | matched | partition passes (C-RT-L); top 114 shorts from the unfinished route | signoff lvs |
+| Router markers | 0 | 0 partition after 17 passes of the repair stage's reroute (C-RT-M; its route stage left 1 after 25); top 1,203 after seven passes (B-RT-G), 2,359 after seven (B-RT-L, on C-RT-L's views) | flow logs |
+| DRC (kit deck) | 0 | 0 partition (C-RT-M); 93 top, in the strip of the router's markers | signoff drc |
+| LVS | matched | partition passes (C-RT-M); top 114 shorts from the unfinished route | signoff lvs |
 | Flat timing across the hierarchy | as the levels | setup -214.4 ps at SS, crossing paths -122.1 ps (reset into the partitions' clock-gate enables); hold -25.8 ps at FF, crossing -8.8 ps | `make flat-timing` |
-| SLVT share | at most 35% | 3.8% partition (C-RT-L); 1.3% top, 0.4% whole block (B-RT-G) | flow figures, `make targets` |
+| SLVT share | at most 35% | 4.5% partition (C-RT-M); 1.3% top, 0.4% whole block (B-RT-G) | flow figures, `make targets` |
 | Partition starting utilization | 50% | 50.0% | `make targets` |
 | Channels between partitions | at most 12 um | 9.72 um | `make targets` |
 | Layers | partition M1-M6, top M1-M7 | as required; nothing routed on M8 or M9 | signoff routing |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.724% VDD, 0.550% VSS (C-RT-L; C-RT-I 0.49%); top 1.17%, 1.67% together on C-RT-I's views (B-RT-G) | signoff ir, `make targets` |
-| Power at TT on the workload | none set | 31.3 mW partition (22.7 mW macros, C-RT-L); 171.9 mW top with the partitions (157.0 mW macros, B-RT-G) | signoff power |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.496% VDD, 0.47% VSS (C-RT-M; C-RT-L 0.724%); top 1.17%, 1.67% together on C-RT-I's views (B-RT-G) | signoff ir, `make targets` |
+| Power at TT on the workload | none set | 31.4 mW partition (22.7 mW macros, C-RT-M); 171.9 mW top with the partitions (157.0 mW macros, B-RT-G) | signoff power |
 | Scan chains | 21, every scan flop on one | 21 of 21 shift (13,498 flops) | `make scan-sim` |
 | Code coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage check |
-| Mutants | 85% all, 70% control | top 93.3% and 95%; partition 93.3% and 80% with its own bench | signoff mutants on the RTL of `db0e48b` |
+| Mutants | 85% all, 70% control | top 93.3% and 95% (RTL of `ebe537f`); partition 96.7% and 80% with its own bench (C-RT-M) | signoff mutants |
 | Die, full outline | at most 75,332 um2 | 336.15 x 224.10 um (75,331 um2) | B-RT-G |
 | Die, ceded outline | north 8% ceded | 336.15 x 206.172 um (69,305 um2), pins equal to the full outline's | B-RT-J floorplan, `make bank-compare-pins` |
 | Partition model against flat timing | within a few ps | up to 47.2 ps optimistic (slow setup, rst_n) | `make model-check` on C-RT-I |
-| Partition cells | about 22,000 | 23,498 logic cells, 26,653 after synthesis (QUEUE_DEPTH 32; 22,089 logic cells before `db0e48b`) | C-RT-L, signoff size |
+| Partition cells | about 22,000 | 26,653 after synthesis (QUEUE_DEPTH 32), 23,498 logic cells in C-RT-L | C-RT-M, signoff size |
 | Top's own cells | 45,020 at RTL freeze (limit 90,000) | 39,623 logic cells, 45,008 after synthesis | B-RT-G, signoff size |
 
 Closed: the specification, interface, review table, integration notes (with the sizing of the
 top by unit) and implementation notes; the Python reference model and its tests; two Rumur
 models (`make model`); the RTL of both levels (frozen at `4b286e4`, with the partition's reset
-register of `8b63280` and the pick loop of `db0e48b`); the self-checking top-level testbench
+register of `8b63280`, the pick loop of `db0e48b` and the crossbar's start choice of
+`ebe537f`); the self-checking top-level testbench
 (eleven runs) and the partition's own bench (ten runs), both at 100% line and branch coverage and
 in CI; the four-state check; SDC of both levels in func and shift mode; the flow of both levels
 from synthesis to GDS and timing views, as scripted stages, and the ceded outline's build from
 the full outline's files; `make signoff` from a clean checkout; the hand-off views (`make
 views`); the project's scripts (scan shift, flat timing, targets, pin comparison, model check,
-latency, sizing), each seen to fail on a bad input; in C-RT-L, the partition's setup, hold,
-port skew, slew, route, GDS, DRC, LVS, equivalence, crossings, gate-level bench, power and mutants;
+latency, sizing), each seen to fail on a bad input; the partition's sign-off in C-RT-M
+(SIGNOFF PASS in a working build, figures in runs/signoff.csv);
 in the clean build of `d8a54f7`, the top's static drop, macros, power, crossings, port skew and
 mutants; CI.
 
-Open: the partition's clock slew and static drop (C-RT-L), and its runs/signoff.csv row; every top-level miss of B-RT-G, since the top has reached only global route on C-RT-L's views
-(B-RT-L routed with 2,359 markers; B-RT-M at global route, -69.9 ps); flat
-timing, the scan shift simulation and the target scripts on the new partition; the partition's
-timing models, which read up to 47.2 ps optimistic against its flat timing (C-RT-I); the ceded
+Open: the partition's pass from a clean checkout beside the locked limits; every top-level miss
+of B-RT-G, since the top has not been signed off since (B-RT-L routed with 2,359 markers and
+B-RT-M at global route, -69.9 ps, both on C-RT-L's views); flat timing, the scan shift
+simulation and the target scripts on the new partition; the partition's timing models, which
+read up to 47.2 ps optimistic against its flat timing (C-RT-I); the ceded
 outline's route and sign-off; the surviving mutants listed in signoff/pending; release 1.0.
 signoff/pending lists each miss with its figure.
 
