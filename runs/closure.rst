@@ -553,7 +553,15 @@ removed, and signoff ran again on the same build with --record, which wrote
 the partition's figures to runs/signoff.csv and ended in SIGNOFF PASS for
 dq_cluster. Both runs were in the working build's copy of the tree, where
 the lock check has no locked limits to compare (N/A), so the partition's
-pass still has to be repeated from a clean checkout beside the lock.
+pass still has to be repeated from a clean checkout beside the lock. In the
+main checkout, where the locked limits are found, signoff's lock check on
+the partition passes (a52c03b).
+
+make model-check on C-RT-M's views still finds the models optimistic against
+the partition's flat timing: 2,251 of 2,580 boundary figures differ by more
+than 5 ps, the worst by 37.2 ps (slow setup into lane 3's registers), against
+47.2 ps on C-RT-I's views. rst_n, with its register, now differs by 26.2 ps
+at slow setup and 30.6 ps at slow hold.
 
 Top's detailed route (B-RT-L)
 =============================

@@ -109,7 +109,7 @@ Partition figures come from C-RT-M's sign-off run (RTL of `db0e48b`, flow of `78
 | Mutants | 85% all, 70% control | top 93.3% and 95% (RTL of `ebe537f`); partition 96.7% and 80% with its own bench (C-RT-M) | signoff mutants |
 | Die, full outline | at most 75,332 um2 | 336.15 x 224.10 um (75,331 um2) | B-RT-G |
 | Die, ceded outline | north 8% ceded | 336.15 x 206.172 um (69,305 um2), pins equal to the full outline's | B-RT-J floorplan, `make bank-compare-pins` |
-| Partition model against flat timing | within a few ps | up to 47.2 ps optimistic (slow setup, rst_n) | `make model-check` on C-RT-I |
+| Partition model against flat timing | within a few ps | up to 37.2 ps optimistic (slow setup, xbar_uop inputs; C-RT-I 47.2 ps) | `make model-check` on C-RT-M |
 | Partition cells | about 22,000 | 26,653 after synthesis (QUEUE_DEPTH 32), 23,498 logic cells in C-RT-L | C-RT-M, signoff size |
 | Top's own cells | 45,020 at RTL freeze (limit 90,000) | 39,623 logic cells, 45,008 after synthesis | B-RT-G, signoff size |
 
@@ -132,7 +132,7 @@ Open: the partition's pass from a clean checkout beside the locked limits; every
 of B-RT-G, since the top has not been signed off since (B-RT-L routed with 2,359 markers and
 B-RT-M at global route, -69.9 ps, both on C-RT-L's views); flat timing, the scan shift
 simulation and the target scripts on the new partition; the partition's timing models, which
-read up to 47.2 ps optimistic against its flat timing (C-RT-I); the ceded
+read up to 37.2 ps optimistic against its flat timing (C-RT-M); the ceded
 outline's route and sign-off; the surviving mutants listed in signoff/pending; release 1.0.
 signoff/pending lists each miss with its figure.
 
