@@ -67,8 +67,8 @@ overflows were routed round the partitions by the stage's own repair. B-RT-M (RT
 crossbar is gone from the worst paths, and what misses now are rename inputs into the head
 queue's class logic in the same cycle, behind the hold buffers that the macro write data get
 at the port. Those paths and the patch at the west edge are the top's next work.
-CI (`make ci`) passed on a clean clone of `ebe537f` with an empty HOME in 35 minutes, with
-other runs on the machine, as on `db0e48b` and `6ae6570` before. Yosys crashed while reading the RTL for
+CI (`make ci`) passed on clean clones of `ebe537f` (35 minutes) and `a52c03b` (25 minutes)
+with an empty HOME and other runs on the machine, as on `db0e48b` and `6ae6570` before. Yosys crashed while reading the RTL for
 signoff's mutants (malloc: unaligned tcache chunk) in one run on `3f02cd8` and in one on
 `a979b30`, whose RTL is that of the passing runs; a repeat of the check passed each time. The
 crash is in the installed tool, and no workaround is applied.
