@@ -7,7 +7,7 @@ BANK_STAGES    = $(BANK_DIR)/$(BANK_OUTLINE)
 BANK_STAMPS    = $(BANK_STAGES)/stamps
 BANK_ORFS      = $(abspath $(BANK_DIR))/orfs
 BANK_CONFIG    = $(abspath flow/dq_bank/config.mk)
-BANK_THREADS  ?= 4
+BANK_THREADS  ?= 8
 CLUSTER_VIEWS ?= $(abspath $(BUILD)/dq_cluster/views)
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the
@@ -49,7 +49,7 @@ BANK_VIEWS     = $(CLUSTER_VIEWS)/dq_cluster.lef $(CLUSTER_VIEWS)/dq_cluster_slo
                  $(CLUSTER_VIEWS)/dq_cluster_fast.lib
 BANK_SCRIPTS   = flow/dq_bank/setup.tcl flow/dq_bank/flow.sdc constraints/dq_bank_func.sdc
 BANK_EARLY     = flow/dq_bank/config.mk flow/common/stage.tcl flow/common/platform.tcl $(BANK_SCRIPTS)
-BANK_LATE      = flow/dq_bank/open.tcl flow/dq_bank/settings.tcl $(BANK_EARLY)
+BANK_LATE      = flow/dq_bank/open.tcl flow/dq_bank/settings.tcl flow/dq_bank/ports.tcl $(BANK_EARLY)
 
 .PHONY: bank-synth bank-floorplan bank-pins bank-scan bank-pdn bank-place bank-tree bank-cts bank-grt \
         bank-route bank-eco bank-final bank-gds bank-check clean-bank

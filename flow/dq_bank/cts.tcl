@@ -3,6 +3,7 @@
 # ============================================================================
 source $::env(PROJECT_DIR)/flow/dq_bank/open.tcl
 source $::env(PROJECT_DIR)/flow/common/repair.tcl
+source $::env(PROJECT_DIR)/flow/dq_bank/ports.tcl
 
 # The SDC reads the mean clock arrival only once the tree is built, so the
 # flag is set before the stage opens.
@@ -24,7 +25,10 @@ swap_vt_on_failing_paths $vt_swap_slack $slvt_budget_pct
 repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_moves -skip_last_gasp -verbose
 if {$hold_repair} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  split_macro_loads $macro_write_buffer
+  repair_hold_inside_ports {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  } $hold_setup_floor
   set_dont_use $::env(DONT_USE_CELLS)
   set hold_cells [get_cells -quiet hold*]
   if {[llength $hold_cells] > 0 && $hold_cell_padding > 0} {

@@ -7,10 +7,15 @@
 source $::env(PROJECT_DIR)/flow/dq_bank/open.tcl
 source $::env(PROJECT_DIR)/flow/common/route.tcl
 source $::env(PROJECT_DIR)/flow/common/eco.tcl
+source $::env(PROJECT_DIR)/flow/dq_bank/ports.tcl
 
 set ::clock_tree_built 1
 open_bank_stage 8_route
 
-repair_routed_design $hold_margin $stage_dir/8_2_eco.spef
+# The round repairs slew as well, which must reach the critical nets, so
+# only the port nets are held here.
+repair_hold_inside_ports {
+  repair_routed_design $hold_margin $stage_dir/8_2_eco.spef
+} -1e9
 route_in_detail 8_2_eco $eco_router_iterations
 save_stage 8_2_eco

@@ -16,6 +16,14 @@ set balance_buffer      BUFx4_ASAP7_75t_L
 set balance_wide_buffer BUFx8_ASAP7_75t_L
 set balance_tolerance   5.0
 set macro_clock_lead    40.0
+# Each macro has a clock buffer of its own (hang_macro_clocks in tree.tcl).
+set macro_clock_buffer  BUFx12f_ASAP7_75t_L
+# The macro write data of each rename input gets a buffer of its own beside
+# the macro (split_macro_loads in ports.tcl).
+set macro_write_buffer  BUFx2_ASAP7_75t_R
+# Hold repair after the tree and after global route leaves alone the nets
+# whose driver has less setup slack than this (repair_hold_inside_ports).
+set hold_setup_floor    100.0
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -27,17 +27,22 @@ proc model_insertion {liberty pin} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
+# The output net of an input port's buffer.
+proc port_buffer_net {port} {
+  set loads [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
+  if {[llength $loads] != 1} {
+    utl::error FLW 27 "$port has [llength $loads] loads, expected its port buffer alone"
+  }
+  return [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+}
+
 # Each partition clock pin gets a buffer beside it on the given net, ahead
 # of the top's tree. The top's registers are then padded at the tree's root,
 # on the path they all share, up to the partitions' registers, or the
 # partitions' buffers are padded if the top is the later.
 proc hang_partition_clocks {detached port cell liberty trunk_cell tolerance} {
   set block [ord::get_db_block]
-  set port_loads [[[$block findBTerm $port] getNet] getITerms]
-  if {[llength $port_loads] != 1} {
-    utl::error FLW 27 "$port has [llength $port_loads] loads, expected its port buffer alone"
-  }
-  set net [[[[lindex $port_loads 0] getInst] getFirstOutput] getNet]
+  set net [port_buffer_net $port]
   set master [[ord::get_db] findMaster $cell]
 
   # root buffer of the top's tree and the top's register pins
@@ -93,6 +98,124 @@ proc hang_partition_clocks {detached port cell liberty trunk_cell tolerance} {
 }
 
 # ----------------------------------------------------------------------------
+# Macro clocks
+# ----------------------------------------------------------------------------
+# Up to B-RT-M each group-buffer macro was hung on its nearest leaf net,
+# beside registers, and the whole leaf was then balanced to the macros'
+# lead. The macros still arrived at SS 0 to 30 ps after the registers'
+# mean, so their write data took two to six hold buffers each, and the
+# registers on those leaves were clocked early: u_head_queue.head_class_first
+# captured 52 ps before the mean on the worst input path. Two tree-stage
+# trials on B-RT-M's placement did not give the lead either. A BUFx4 for
+# each macro, fed one level above its leaf, left the macros between 25 ps
+# late and 11 ps early: the BUFx4 took 105 ps into the macros' clock pins
+# (164 ps of slew at SS). BUFx12f buffers fed from the lowest net above
+# their leaf that arrived 100 ps before the mean all landed on one upper
+# net, whose wire out to the macro columns put them between 8 ps early and
+# 66 ps late.
+#
+# The macros are therefore hung once the registers and partitions are
+# balanced, each on a BUFx12f beside it, and the eight buffers on one driver
+# of their own at their centre, fed from the clock port buffer's net, which
+# arrives well before the registers. That branch is padded ahead of the
+# driver up to the registers' mean less the lead, and then each macro's
+# buffer that is still early, so the macro pins keep the strong buffer's
+# edge.
+
+# Mean arrival at the top's register clock pins, macros aside.
+proc register_clock_mean {port} {
+  lassign [clock_leaves $port] leaves gates
+  set registers {}
+  foreach leaf $leaves {
+    lassign $leaf pins location gate macro
+    if {!$macro} { lappend registers {*}$pins }
+  }
+  return [mean_arrival $registers]
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  utl::error FLW 51 "[$inst getName] has no input"
+}
+
+# A driver of the given cell at the centre of the buffers' inputs, on the
+# given net, feeding those inputs. Returns its input pin.
+proc drive_macro_clock_buffers {buffers net cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set driver [odb::dbInst_create $block $master macro_clock_driver]
+  set output [odb::dbNet_create $block macro_clock_root]
+  $output setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach buffer $buffers {
+    set iterm [input_iterm $buffer]
+    $iterm disconnect
+    $iterm connect $output
+    lassign [iterm_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set input [input_iterm $driver]
+  $input connect $net
+  [$driver findITerm Y] connect $output
+  set count [llength $buffers]
+  $driver setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $driver setPlacementStatus PLACED
+  return $input
+}
+
+# The macros' clock arrival against the registers' mean.
+proc report_macro_lead {port} {
+  lassign [clock_leaves $port] leaves gates
+  set macros {}
+  foreach leaf $leaves {
+    lassign $leaf pins location gate macro
+    if {$macro} { lappend macros {*}$pins }
+  }
+  set mean [register_clock_mean $port]
+  set leads [lmap pin $macros { expr {$mean - [mean_arrival [list $pin]]} }]
+  puts [format "figure macro_clock_lead_ps min %.1f max %.1f" \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
+
+proc hang_macro_clocks {detached port cell lead pad_cell pad_wide_cell tolerance} {
+  set target [expr {[register_clock_mean $port] - $lead}]
+  attach_macro_clocks $detached $cell
+  set buffers [lmap inst [[ord::get_db_block] getInsts] {
+    if {[string match macro_clock_buffer* [$inst getName]]} { set inst } else continue
+  }]
+  set input [drive_macro_clock_buffers $buffers [port_buffer_net $port] $cell]
+
+  set all_sinks {}
+  set branches {}
+  foreach buffer $buffers {
+    set sinks {}
+    foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks [sta_pin_name $iterm] }
+    }
+    lappend all_sinks {*}$sinks
+    set buffer_input [input_iterm $buffer]
+    lappend branches [list [list [sta_pin_name $buffer_input]] $sinks [iterm_location $buffer_input] $target]
+  }
+  # The new nets have no parasitics until they are estimated. Without this,
+  # a tree-stage trial read the macros 100 to 380 ps early and padded them
+  # to 0 to 27 ps late.
+  estimate_parasitics -placement
+  set trunk [list [list [list [sta_pin_name $input]] $all_sinks [iterm_location $input] $target]]
+  set inserted [pad_branches $trunk $pad_cell $pad_wide_cell $tolerance 32]
+  # The padded nets are estimated again, since a trial's report after the
+  # padding read stale figures (81 to 384 ps of lead for 38 to 55 ps).
+  estimate_parasitics -placement
+  incr inserted [pad_branches $branches $pad_cell $pad_wide_cell $tolerance 16]
+  puts "figure macro_balance_buffers $inserted"
+  estimate_parasitics -placement
+  report_macro_lead $port
+}
+
+# ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
 swap_clock_gates ICGx1_ASAP7_75t_R $clock_gate_cell
@@ -122,7 +245,6 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
-attach_macro_clocks $macro_clocks
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -135,6 +257,9 @@ balance_clock_branches clk $balance_buffer $balance_wide_buffer $balance_toleran
 
 hang_partition_clocks $partition_clocks clk $partition_clock_buffer \
   $::env(CLUSTER_VIEWS)/dq_cluster_slow.lib $trunk_buffer $balance_tolerance
+
+hang_macro_clocks $macro_clocks clk $macro_clock_buffer $macro_clock_lead \
+  $balance_buffer $balance_wide_buffer $balance_tolerance
 
 # ----------------------------------------------------------------------------
 # Legalization
