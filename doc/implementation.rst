@@ -54,14 +54,21 @@ Clock trees
 The tree builder places SRAM clock pins on a tree of their own, which clocks
 them well ahead of the registers around them. Their pins are therefore taken
 off the clock net before the tree is built and hung on the ungated register
-tree afterwards. In the top they go on the nearest leaf buffer. In the
-partition each payload macro gets a BUFx4 of its own beside its clock pins,
-fed from the net that feeds the nearest leaf, so the macro's pin load stays
-off the leaf and the macro is clocked about one leaf earlier. Its write data
-come from lane registers behind clock gates, which the tree clocks earlier
-than the ungated leaves, and the macro needs 50 ps of hold. Clock ports get a
-BUFx16f just inside the pin, so that the weak driver that sign-off puts on a
-port drives no long wire.
+tree afterwards. In the partition each payload macro gets a BUFx4 of its own
+beside its clock pins, fed from the net that feeds the nearest leaf, so the
+macro's pin load stays off the leaf and the macro is clocked about one leaf
+earlier. Its write data come from lane registers behind clock gates, which
+the tree clocks earlier than the ungated leaves, and the macro needs 50 ps of
+hold. In the top, once the registers and partitions are balanced, each
+group-buffer macro gets a BUFx12f beside its clock pins, and the eight
+buffers one driver at their centre, fed from the latest net of the
+register tree within 60 um that arrives by the registers' mean less the
+40 ps lead, the branch's own 180 ps and a 30 ps margin. The repair stage
+then pads that branch, on timing read in a new session, up to the lead,
+first ahead of the driver and then ahead of each macro's buffer.
+The macros' write data come straight from the rename port, so the lead
+takes hold delay off them. Clock ports get a BUFx16f just inside the pin,
+so that the weak driver that sign-off puts on a port drives no long wire.
 
 Every ICGx1 of the RTL is swapped for an ICGx2 in LVT before the tree is
 built. After the tree, the partition removes the builder's trunk delay
@@ -84,6 +91,19 @@ the cells of failing paths to SLVT, the worst 2% of the cells a round, up to
 partition's repair stage ends by returning the SLVT cells with the most
 slack to LVT, down to 25% while setup holds. Global route repairs setup and
 hold again, 200 moves each.
+
+In the top, every net that drives group-buffer macro input pins and other
+loads gets a BUFx2 for the macro pins beside the macro, and hold repair runs
+with the nets from the input ports to their port buffers held, and, after
+the tree and after global route, with every net whose driver has less than
+300 ps of setup slack held as well. Before each of those repairs, the loads
+of a held net in an input's buffer tree that miss hold and have at least
+300 ps of setup slack get a BUFx2 of their own. OpenROAD's hold repair
+buffers the first net of a failing path that it may touch, ahead of all that
+net's failing loads, and it weighs the delay against the best setup slack
+among those loads; on a shared net the delay then lands on a critical path
+(runs/closure.rst, B-RT-M to B-RT-U). The repair stage after the route holds
+the port nets alone, since its slew repair must reach the critical nets.
 
 Wire estimates use the platform's layer resistance and capacitance scaled by
 1.3 for placement at both levels, and by 1.18 for the partition's global

@@ -49,7 +49,7 @@ BANK_VIEWS     = $(CLUSTER_VIEWS)/dq_cluster.lef $(CLUSTER_VIEWS)/dq_cluster_slo
                  $(CLUSTER_VIEWS)/dq_cluster_fast.lib
 BANK_SCRIPTS   = flow/dq_bank/setup.tcl flow/dq_bank/flow.sdc constraints/dq_bank_func.sdc
 BANK_EARLY     = flow/dq_bank/config.mk flow/common/stage.tcl flow/common/platform.tcl $(BANK_SCRIPTS)
-BANK_LATE      = flow/dq_bank/open.tcl flow/dq_bank/settings.tcl flow/dq_bank/ports.tcl $(BANK_EARLY)
+BANK_LATE      = flow/dq_bank/open.tcl flow/dq_bank/settings.tcl $(BANK_EARLY)
 
 .PHONY: bank-synth bank-floorplan bank-pins bank-scan bank-pdn bank-place bank-tree bank-cts bank-grt \
         bank-route bank-eco bank-final bank-gds bank-check clean-bank
@@ -164,19 +164,19 @@ bank-final:     $(BANK_STAGES)/final.odb
 bank-gds:       $(BANK_STAGES)/final.gds
 
 $(BANK_STAMPS)/7_1_tree: FORCE
-	$(call stamp,flow/dq_bank/tree.tcl flow/common/tree.tcl $(BANK_LATE) $(BANK_PARTITION_INPUT),$(BANK_SETTINGS))
+	$(call stamp,flow/dq_bank/tree.tcl flow/common/tree.tcl flow/dq_bank/macro_clocks.tcl $(BANK_LATE) $(BANK_PARTITION_INPUT),$(BANK_SETTINGS))
 
 $(BANK_STAGES)/7_1_tree.odb: $(BANK_STAGES)/6_place.odb $(BANK_STAMPS)/7_1_tree
 	$(call bank_run,flow/dq_bank/tree.tcl,7_1_tree)
 
 $(BANK_STAMPS)/7_cts: FORCE
-	$(call stamp,flow/dq_bank/cts.tcl flow/common/repair.tcl $(BANK_LATE),$(BANK_SETTINGS))
+	$(call stamp,flow/dq_bank/cts.tcl flow/dq_bank/ports.tcl flow/common/repair.tcl flow/common/tree.tcl flow/dq_bank/macro_clocks.tcl $(BANK_LATE),$(BANK_SETTINGS))
 
 $(BANK_STAGES)/7_cts.odb: $(BANK_STAGES)/7_1_tree.odb $(BANK_STAMPS)/7_cts
 	$(call bank_run,flow/dq_bank/cts.tcl,7_cts)
 
 $(BANK_STAMPS)/8_1_grt: FORCE
-	$(call stamp,flow/dq_bank/grt.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
+	$(call stamp,flow/dq_bank/grt.tcl flow/dq_bank/ports.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
 
 $(BANK_STAGES)/8_1_grt.odb: $(BANK_STAGES)/7_cts.odb $(BANK_STAMPS)/8_1_grt
 	$(call bank_run,flow/dq_bank/grt.tcl,8_1_grt)
@@ -190,7 +190,7 @@ $(BANK_STAGES)/8_route.odb: $(BANK_STAGES)/8_1_grt.odb $(BANK_STAMPS)/8_route
 # The repair round on the routed database mends the slew and hold misses
 # that extraction shows, and routes the design again.
 $(BANK_STAMPS)/8_2_eco: FORCE
-	$(call stamp,flow/dq_bank/eco.tcl flow/common/eco.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
+	$(call stamp,flow/dq_bank/eco.tcl flow/dq_bank/ports.tcl flow/common/eco.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
 
 $(BANK_STAGES)/8_2_eco.odb: $(BANK_STAGES)/8_route.odb $(BANK_STAMPS)/8_2_eco
 	$(call bank_run,flow/dq_bank/eco.tcl,8_2_eco)

@@ -4,6 +4,8 @@
 source $::env(PROJECT_DIR)/flow/dq_bank/open.tcl
 source $::env(PROJECT_DIR)/flow/common/repair.tcl
 source $::env(PROJECT_DIR)/flow/dq_bank/ports.tcl
+source $::env(PROJECT_DIR)/flow/common/tree.tcl
+source $::env(PROJECT_DIR)/flow/dq_bank/macro_clocks.tcl
 
 # The SDC reads the mean clock arrival only once the tree is built, so the
 # flag is set before the stage opens.
@@ -20,12 +22,15 @@ open_bank_stage 7_1_tree
 # tree. Hold keeps a margin, since flat timing reads a partition's hold a
 # few picoseconds worse than the partition alone.
 estimate_parasitics -placement
+pad_macro_clocks clk $macro_master $macro_clock_lead $balance_buffer $balance_wide_buffer $balance_tolerance
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 swap_vt_on_failing_paths $vt_swap_slack $slvt_budget_pct
 repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_moves -skip_last_gasp -verbose
 if {$hold_repair} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
-  split_macro_loads $macro_write_buffer
+  split_macro_loads $macro_master $macro_write_buffer
+  split_hold_loads $hold_margin $hold_setup_floor $macro_write_buffer
   repair_hold_inside_ports {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
   } $hold_setup_floor

@@ -19,6 +19,8 @@ incremental_placement
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations -skip_last_gasp
+split_macro_loads $macro_master $macro_write_buffer
+split_hold_loads $hold_margin $hold_setup_floor $macro_write_buffer
 repair_hold_inside_ports {
   repair_timing -hold -hold_margin $hold_margin -max_iterations $repair_iterations -max_buffer_percent 30
 } $hold_setup_floor

@@ -41,25 +41,32 @@ proc sta_net {net} {
   return [get_nets [string map {\\ {}} [$net getName]]]
 }
 
-# Each port buffer that drives both macro pins and other loads gets a
-# buffer of the given cell for its macro pins, beside them, so that the
-# macro branch can take hold delay of its own.
-proc split_macro_loads {cell} {
+# Each net that drives input pins of the given macro master and other loads
+# gets a buffer of the given cell for its macro pins, beside them, so that
+# the macro branch can take hold delay of its own. In B-RT-S the macro pins
+# of four class bits hung behind a placement buffer that also fed the class
+# logic, and missed hold by up to 35.3 ps at FF, since the floor held that
+# net.
+proc split_macro_loads {master cell} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
   set split 0
-  foreach port_net [buffered_input_nets] {
-    set buffer [[lindex [lmap iterm [$port_net getITerms] {
-      if {[$iterm isInputSignal]} { set iterm } else continue
-    }] 0] getInst]
-    set output [$buffer getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
+  dict for {name net} $nets {
     set macro_pins {}
     set others 0
     set sum_x 0
     set sum_y 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      if {[[[$iterm getInst] getMaster] isBlock]} {
+      if {[[[$iterm getInst] getMaster] getName] eq $master} {
         lappend macro_pins [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
         set box [$iterm getBBox]
         set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
@@ -77,6 +84,68 @@ proc split_macro_loads {cell} {
     incr split
   }
   puts "figure macro_write_buffers $split"
+}
+
+# The loads of each net of an input's buffer tree that the floor will hold
+# and that miss hold by the margin with at least the floor of setup slack
+# get a buffer of their own, when the net drives other loads too. The hold repair can then delay them without the
+# port buffer's net, which the floor holds when one of its loads is
+# critical: a head-queue entry's class register takes a class bit through
+# one select from the port buffer, while the same port buffer feeds the
+# class counts on the critical path.
+proc split_hold_loads {margin_ps floor_ps cell} {
+  set split 0
+  foreach port_net [buffered_input_nets] {
+    # the nets of the port's buffer tree
+    set tree {}
+    set frontier [list $port_net]
+    while {[llength $frontier] > 0} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        lappend tree [$output getNet]
+        lappend frontier [$output getNet]
+      }
+    }
+    foreach net $tree {
+      # only a net that the floor will hold needs its hold loads apart
+      set driver [$net getFirstOutput]
+      set driver_slack [get_property [get_pins [string map {\\ {}} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]] slack_max]
+      if {$driver_slack eq "INF" || $driver_slack >= $floor_ps} continue
+      set hold_pins {}
+      set others 0
+      set sum_x 0
+      set sum_y 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { incr others; continue }
+        set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold ne "INF" && $hold < $margin_ps && ($setup eq "INF" || $setup >= $floor_ps)} {
+          lappend hold_pins $pin
+          set box [$iterm getBBox]
+          set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+          set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+        } else {
+          incr others
+        }
+      }
+      if {[llength $hold_pins] == 0 || $others == 0} continue
+      set count [llength $hold_pins]
+      insert_buffer -net [sta_net $net] -load_pins $hold_pins \
+        -buffer_cell $cell -buffer_name hold_split -net_name hold_split \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] \
+                        [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+      incr split
+    }
+  }
+  puts "figure hold_split_buffers $split"
 }
 
 # Nets whose driver has less setup slack than the floor, as sta nets.
@@ -106,6 +175,14 @@ proc critical_nets {floor_ps} {
   }
   return $nets
 }
+
+# Hold repair after the tree and after global route leaves alone the nets
+# whose driver has less setup slack than this. With 100 ps (B-RT-R), two
+# HB4 cells (120 ps each at SS) went on one path: one after ren_count[2]'s
+# port buffer and one at a head-queue entry's class register, whose D pin
+# also has a path from ren_uop that is only a few gates long, and the repair
+# stage read -154.3 ps there.
+set hold_setup_floor 300.0
 
 # Runs a hold repair command with the input port nets and the nets of
 # paths under the setup floor held.

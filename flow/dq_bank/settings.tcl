@@ -16,14 +16,18 @@ set balance_buffer      BUFx4_ASAP7_75t_L
 set balance_wide_buffer BUFx8_ASAP7_75t_L
 set balance_tolerance   5.0
 set macro_clock_lead    40.0
-# Each macro has a clock buffer of its own (hang_macro_clocks in tree.tcl).
+# Each macro has a clock buffer of its own, and their driver is fed from a
+# net of the tree within the reach, which arrives by the registers' mean less
+# the lead, the branch's delay and the margin (hang_macro_clocks in
+# tree.tcl). The branch took 166 to 190 ps at SS from the driver's input to
+# the macro pins on B-RT-O's placement.
 set macro_clock_buffer  BUFx12f_ASAP7_75t_L
+set macro_clock_reach   60.0
+set macro_clock_branch  180.0
+set macro_clock_margin  30.0
 # The macro write data of each rename input gets a buffer of its own beside
 # the macro (split_macro_loads in ports.tcl).
 set macro_write_buffer  BUFx2_ASAP7_75t_R
-# Hold repair after the tree and after global route leaves alone the nets
-# whose driver has less setup slack than this (repair_hold_inside_ports).
-set hold_setup_floor    100.0
 
 # ----------------------------------------------------------------------------
 # Timing repair

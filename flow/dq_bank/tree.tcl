@@ -3,6 +3,7 @@
 # ============================================================================
 source $::env(PROJECT_DIR)/flow/dq_bank/open.tcl
 source $::env(PROJECT_DIR)/flow/common/tree.tcl
+source $::env(PROJECT_DIR)/flow/dq_bank/macro_clocks.tcl
 open_bank_stage 6_place
 
 # ----------------------------------------------------------------------------
@@ -116,22 +117,9 @@ proc hang_partition_clocks {detached port cell liberty trunk_cell tolerance} {
 #
 # The macros are therefore hung once the registers and partitions are
 # balanced, each on a BUFx12f beside it, and the eight buffers on one driver
-# of their own at their centre, fed from the clock port buffer's net, which
-# arrives well before the registers. That branch is padded ahead of the
-# driver up to the registers' mean less the lead, and then each macro's
-# buffer that is still early, so the macro pins keep the strong buffer's
-# edge.
-
-# Mean arrival at the top's register clock pins, macros aside.
-proc register_clock_mean {port} {
-  lassign [clock_leaves $port] leaves gates
-  set registers {}
-  foreach leaf $leaves {
-    lassign $leaf pins location gate macro
-    if {!$macro} { lappend registers {*}$pins }
-  }
-  return [mean_arrival $registers]
-}
+# of their own at their centre, fed from the latest net of the register
+# tree that arrives early enough (macro_clocks.tcl). The repair stage pads
+# the branch up to the lead on timing read afresh.
 
 proc input_iterm {inst} {
   foreach iterm [$inst getITerms] {
@@ -167,52 +155,24 @@ proc drive_macro_clock_buffers {buffers net cell} {
   return $input
 }
 
-# The macros' clock arrival against the registers' mean.
-proc report_macro_lead {port} {
+# The branch's delay from the driver's input to the macro pins is taken as
+# given (branch_ps), since this session reads it wrong once the branch is
+# built; the margin leaves the repair stage some padding to do.
+proc hang_macro_clocks {detached port cell lead branch_ps margin_ps reach_um} {
   lassign [clock_leaves $port] leaves gates
-  set macros {}
+  set registers {}
   foreach leaf $leaves {
     lassign $leaf pins location gate macro
-    if {$macro} { lappend macros {*}$pins }
+    if {!$macro} { lappend registers {*}$pins }
   }
-  set mean [register_clock_mean $port]
-  set leads [lmap pin $macros { expr {$mean - [mean_arrival [list $pin]]} }]
-  puts [format "figure macro_clock_lead_ps min %.1f max %.1f" \
-    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
-}
-
-proc hang_macro_clocks {detached port cell lead pad_cell pad_wide_cell tolerance} {
-  set target [expr {[register_clock_mean $port] - $lead}]
+  set latest [expr {[mean_arrival $registers] - $lead - $branch_ps - $margin_ps}]
   attach_macro_clocks $detached $cell
   set buffers [lmap inst [[ord::get_db_block] getInsts] {
     if {[string match macro_clock_buffer* [$inst getName]]} { set inst } else continue
   }]
-  set input [drive_macro_clock_buffers $buffers [port_buffer_net $port] $cell]
-
-  set all_sinks {}
-  set branches {}
-  foreach buffer $buffers {
-    set sinks {}
-    foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
-      if {[$iterm isInputSignal]} { lappend sinks [sta_pin_name $iterm] }
-    }
-    lappend all_sinks {*}$sinks
-    set buffer_input [input_iterm $buffer]
-    lappend branches [list [list [sta_pin_name $buffer_input]] $sinks [iterm_location $buffer_input] $target]
-  }
-  # The new nets have no parasitics until they are estimated. Without this,
-  # a tree-stage trial read the macros 100 to 380 ps early and padded them
-  # to 0 to 27 ps late.
-  estimate_parasitics -placement
-  set trunk [list [list [list [sta_pin_name $input]] $all_sinks [iterm_location $input] $target]]
-  set inserted [pad_branches $trunk $pad_cell $pad_wide_cell $tolerance 32]
-  # The padded nets are estimated again, since a trial's report after the
-  # padding read stale figures (81 to 384 ps of lead for 38 to 55 ps).
-  estimate_parasitics -placement
-  incr inserted [pad_branches $branches $pad_cell $pad_wide_cell $tolerance 16]
-  puts "figure macro_balance_buffers $inserted"
-  estimate_parasitics -placement
-  report_macro_lead $port
+  drive_macro_clock_buffers $buffers [port_buffer_net $port] $cell
+  tap_macro_clock_driver [[ord::get_db_block] findInst macro_clock_driver] $latest $reach_um
+  puts "figure macro_clock_buffers [llength $buffers]"
 }
 
 # ----------------------------------------------------------------------------
@@ -259,7 +219,7 @@ hang_partition_clocks $partition_clocks clk $partition_clock_buffer \
   $::env(CLUSTER_VIEWS)/dq_cluster_slow.lib $trunk_buffer $balance_tolerance
 
 hang_macro_clocks $macro_clocks clk $macro_clock_buffer $macro_clock_lead \
-  $balance_buffer $balance_wide_buffer $balance_tolerance
+  $macro_clock_branch $macro_clock_margin $macro_clock_reach
 
 # ----------------------------------------------------------------------------
 # Legalization
