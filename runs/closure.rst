@@ -651,6 +651,158 @@ stage. The path wants its hold delay on the macro branch alone, a later
 clock at the head queue's port registers, or the rename inputs registered
 ahead of the class logic; each is left for the next round.
 
+Hold delay at the rename port and the macros' clock (B-RT-N to B-RT-U)
+======================================================================
+
+A session on B-RT-M's global route traced ren_uop[126] at SS: the port net
+ran 44 um to its port buffer through three hold buffers (113.6 ps on the
+port's own wire, driven by the sign-off driver, and 130 ps in the three
+buffers), and only then split into the group buffer's write data and the
+head queue's class logic. Hold repair had put the buffers on the port's own
+net because the port buffer was that net's only load. The macro pin's hold
+slack at FF was then +89.6 ps, so the padding had been sized against a
+different clock: the macros hung on leaf nets of the register tree, and at
+FF they arrived 0 to 30 ps after the registers' mean (lanes 0 and 1 the
+latest), where the input delay's reference register stands. The tree stage
+had balanced those leaves 40 ps early for the macros' lead, so the
+registers on them were clocked early too; head_class_first, on the worst
+path, captured 52 ps before the mean.
+
+The flow of 616cbb1 changes three things in the top alone (the partition's
+scripts and stamps are untouched):
+
+- Each macro gets a BUFx12f beside its clock pins, and the eight buffers
+  one driver of their own, fed from the clock port buffer's net and padded
+  towards the registers' mean less the lead. Leaf nets carry registers
+  only.
+- Each port buffer's macro pins get a buffer of their own beside the macro
+  (446 ports), so that the macro branch can take hold delay alone.
+- Hold repair runs with the port nets held, and, after the tree and after
+  global route, with every net whose driver has under 100 ps of setup slack
+  held as well. OpenROAD's repair walks a failing path from its start,
+  buffers the first net it may touch ahead of all that net's failing loads,
+  and weighs the delay against the best setup slack among them. B-RT-N,
+  with the port nets held but not the critical nets, showed why the second
+  hold is needed: an HB4 (106 ps) went after ren_valid's port buffer, ahead
+  of logic that feeds both a macro's write enable and a head-queue entry's
+  clock gate enable, and the repair stage read -105.2 ps on that gate's
+  enable.
+
+The top's stages now run with 8 threads (BANK_THREADS, which each stamp
+records). B-RT-N ran with 4 threads on B-RT-M's placement and an earlier
+state of these scripts (uncommitted); B-RT-O is 616cbb1 from synthesis, on
+C-RT-M's views. Synthesis gave the same netlist as B-RT-M's, apart from the
+source paths in its attributes.
+
+==========  ========  ==========  ========  ======  ==========  ========  ======
+Run         Stage     WNS (ps)    TNS (ps)  Hold    Cells       Area      SLVT
+                                            (ps)                (um2)
+==========  ========  ==========  ========  ======  ==========  ========  ======
+B-RT-N      tree      -260.9      -66,835   -67.0   40,028      5,569.1   0.2%
+B-RT-N      cts       -105.2      -8,229    +9.0    42,161      5,778.5   6.1%
+B-RT-N      grt       +6.2        0         +11.9   42,259      5,789.2   6.1%
+B-RT-O      place     +14.5       0         -44.5   38,264      5,250.0   n/a
+B-RT-O      tree      -279.1      -78,279   -75.7   40,007      5,567.2   0.5%
+B-RT-O      cts       -76.7       -6,885    +6.7    42,308      5,793.2   6.6%
+B-RT-O      grt       +10.4       0         +7.4    42,466      5,808.1   6.6%
+==========  ========  ==========  ========  ======  ==========  ========  ======
+
+Both global routes had no overflow. B-RT-O's worst paths at global route
+are ren_count[0] into head_class_all and the steering's slot_class into
+crossbar lane registers (+10.4 ps each); ren_uop[126] is no longer among
+them. Hold cells at global route numbered 1,721 in B-RT-N and 1,926 in
+B-RT-O (2,159 in B-RT-M), 612 and 698 of them at x under 20 um (1,050). In
+B-RT-O, 895 hold cells stand ahead of logic only: 501 after ren_uop port
+buffers, on the way to the head queue's entry registers, 442 after
+crossbar lane registers and 85 after head-queue entries (traced on the
+repair stage's database). By reading of the constraints rather than of a traced path, the entry
+registers need that delay because an input delay counts from the reference
+register's early arrival while the entries capture on their late one,
+about 40 ps apart at FF with the 5% derates, on top of the 8 ps of hold
+uncertainty.
+
+The macro branch did not land where it was aimed. Read in a new session on
+B-RT-O's tree database, the macros led the registers' mean by 97 to 120 ps
+at SS (45 to 52 ps at FF, as the midpoint of early and late), against
+40 ps. The padding had taken the mean arrival of every clock pin on a
+macro leaf, and the partitions' clock pins, hung on the port buffer's net
+at 250 to 380 ps before the mean, are macro pins to that walk, so it
+stopped early. Two earlier trials in the tree stage on B-RT-M's placement
+(not kept) had fed a BUFx4 for each macro one level above its leaf (the
+macros ended 25 ps late to 11 ps early, since a BUFx4 takes 105 ps into
+their clock pins, with 164 ps of slew at SS) and BUFx12f buffers from the
+lowest upper net that arrived 100 ps before the mean (all eight landed on
+one net whose wire out to the macro columns left them 8 ps early to 66 ps
+late).
+
+The sessions after B-RT-O each started from its placement (the same
+database, 8 threads) and changed one thing at a time:
+
+- B-RT-P padded the macro branch in the repair stage, on timing read
+  afresh, from the port buffer's net. It left the macros 30 to 54 ps after
+  the registers' mean at SS, read in a new session, and its repair stage
+  read -77.5 ps.
+- B-RT-Q moved the branch's driver in the tree stage onto the latest net of
+  the register tree that arrived early enough for the branch's own delay
+  (180 ps, measured on B-RT-O's branch) and a 30 ps margin, and padded the
+  rest in the repair stage. Its repair stage read -147.0 ps, and the
+  padding missed in the same way: both had counted the partitions' clock
+  pins among the macros' when they took the mean, the cause of B-RT-O's
+  miss above. A session between the two, which moved the driver in the
+  repair stage, was stopped before its figures.
+- B-RT-R counted the macros alone. The repair stage read the macros 81 to
+  105 ps early before padding and 16 to 38 ps early after it, against the
+  40 ps aimed at, since the first pad buffer of a branch may overshoot by
+  up to half its delay. Its repair stage read -154.3 ps: two HB4 cells
+  (120 ps each at SS) stood on one path from ren_count[2], one after its
+  port buffer and one at a head-queue entry's class register, whose D pin
+  also takes a class bit from ren_uop through one select.
+- B-RT-S held the nets under 300 ps of setup slack instead of 100 ps, and
+  gave the hold-critical loads of each held port buffer net a buffer of
+  their own. Global route read +11.3 ps, but hold missed by 35.3 ps at FF on
+  the macro pins of four class bits, which hung behind a placement buffer
+  that also fed the class logic, and by up to 5.1 ps on four more
+  endpoints. B-RT-T, with a floor of 200 ps, read +10.0 ps and -34.6 ps.
+- B-RT-U splits the macro pins off every net that also drives other loads,
+  and the hold-critical loads off every held net of an input's buffer
+  tree, in the repair stage and again before the hold repair after global
+  route.
+
+The last of these is the flow of f709275:
+
+==========  ========  ==========  ========  ======  ==========  ========  ======
+Run         Stage     WNS (ps)    TNS (ps)  Hold    Cells       Area      SLVT
+                                            (ps)                (um2)
+==========  ========  ==========  ========  ======  ==========  ========  ======
+B-RT-P      cts       -77.5       -6,817    +6.1    42,923      5,851.5   6.5%
+B-RT-Q      cts       -147.0      -14,801   +6.9    42,758      5,834.6   6.4%
+B-RT-R      cts       -154.3      -23,956   +6.9    42,330      5,791.3   6.5%
+B-RT-S      cts       -65.1       -5,844    -27.3   42,304      5,787.2   6.5%
+B-RT-S      grt       +11.3       0         -35.3   42,521      5,807.0   6.5%
+B-RT-T      grt       +10.0       0         -34.6   42,531      5,807.6   6.5%
+B-RT-U      cts       -68.5       -5,860    -7.4    42,328      5,789.1   6.5%
+B-RT-U      grt       +12.0       0         -4.6    42,751      5,823.8   6.5%
+==========  ========  ==========  ========  ======  ==========  ========  ======
+
+B-RT-U's global route has no overflow. Its worst setup paths run from the
+steering's slot_class into crossbar lane registers (+12.0 ps) and from
+ren_count[0] into the head queue's class counts (+13.1 ps). Hold misses by
+4.6 ps at FF on four endpoints, 10.6 ps in all: three scan inputs of the
+group buffer's length registers (g_length[98] into g_length[99] the worst)
+and one occupancy count register, each behind a net that the floor holds.
+The repair stage after the route holds the port nets alone and may buffer
+those nets. Read in a new session on the global route, the macros lead the
+registers' mean by 12.5 to 33.3 ps at SS and by 2.7 to 9.5 ps at FF, as the
+midpoint of early and late: the branch's wires scale less from SS to FF
+than the register tree's buffers, so at FF, where the write data's hold is
+judged, the lead is small. Of its 2,145 hold cells at global route, 402
+stand at x under 20 um (B-RT-O 698, B-RT-L 1,050), 470 at x = 20 to 35 um
+and 1,187 at x = 35 to 98 um, and 905 lead to macro pins (407 directly),
+on the split-off write-data branches. B-RT-U's detailed route started on
+this database. B-RT-O's detailed route (8 threads) ended its first pass
+with 58,526 markers and was stopped for B-RT-U's; B-RT-N's was stopped in
+its first pass.
+
 Findings that remain
 ====================
 
@@ -658,13 +810,15 @@ The partition's misses of C-RT-L are closed in C-RT-M: its clock slew by
 the leaf buffers' move, its static drop by the straps at the row ends, and
 its slew by the repair stage after the route (closure of C-RT-L).
 
-At the top, three findings remain, each recorded above. The rename inputs
-feed the head queue's class logic in the same cycle within a 0.5 ns input
-budget, and the hold buffers that the group buffer's write data need at the
-port sit on those paths (B-RT-M, -69.9 ps at global route). The hold cells
-and input registers crowd the strip between the input fence and the lane 0
-and 2 macros, where B-RT-L's route left 2,359 markers. The route stage's
-seven passes end before the router converges there, and the repair stage
-after it routes the whole design again. The nets that crossed the partition
-column in B-RT-L's first global route were routed round it by the stage's
-own repair, so no track over the partitions is needed.
+At the top, the input paths into the head queue's class logic meet setup at
+global route since the hold delay left the shared nets (B-RT-U, +12.0 ps),
+and three findings remain. Hold misses by 4.6 ps at FF on four endpoints
+behind held nets, which the repair stage after the route is to mend. The
+hold cells and input registers still crowd the west of the top: at global
+route the bins at x = 10 to 20 um hold up to 80% of their area in cells,
+and B-RT-O's first detailed pass left 58,526 markers, against 30,244 in
+B-RT-L's. The route stage's seven passes end before the router converges
+there, and the repair stage after it routes the whole design again. The
+nets that crossed the partition column in B-RT-L's first global route were
+routed round it by the stage's own repair, so no track over the partitions
+is needed.

@@ -73,6 +73,12 @@ B-RT-L    dq_bank     db0e48b      32     8_route   n/a          n/a       n/a  
 B-RT-M    dq_bank     ebe537f      32     8_1_grt   -69.9        -1354     +7.1      0         5794         n/a
 C-RT-M    dq_cluster  db0e48b      32     8_1_grt   +10.3        0         +11.2     0         3807         n/a
 C-RT-M    dq_cluster  db0e48b      32     final     +20.3        0         +12.2     0         3807         0 / 0
+B-RT-N    dq_bank     ebe537f      32     8_1_grt   +6.2         0         +11.9     0         5789         n/a
+B-RT-O    dq_bank     ebe537f      32     8_1_grt   +10.4        0         +7.4      0         5808         n/a
+B-RT-O    dq_bank     ebe537f      32     8_route   n/a          n/a       n/a       n/a       5808         58,526 / stopped
+B-RT-S    dq_bank     ebe537f      32     8_1_grt   +11.3        0         -35.3     0         5807         n/a
+B-RT-T    dq_bank     ebe537f      32     8_1_grt   +10.0        0         -34.6     0         5808         n/a
+B-RT-U    dq_bank     ebe537f      32     8_1_grt   +12.0        0         -4.6      0         5824         n/a
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -90,5 +96,6 @@ The records that follow explain the runs that decided something.
   top's tree around a shared trunk, chains along clock-gate branches, and
   the ceded outline (C-RT-J, C-RT-K, B-RT-I, B-RT-J), and the pick loop's
   restructure (C-RT-L, B-RT-K, B-RT-L), the top's detailed route (B-RT-L),
-  the crossbar's start choice (B-RT-M) and the partition's row-end straps
-  and leaf buffers (C-RT-M): closure.rst
+  the crossbar's start choice (B-RT-M), the partition's row-end straps
+  and leaf buffers (C-RT-M), and the top's macro clock branch and hold
+  repair off shared nets (B-RT-N to B-RT-U): closure.rst

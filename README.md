@@ -55,18 +55,23 @@ The closure round (runs/closure.rst) has so far:
   reachable state (`ebe537f`), for B-RT-L's worst path at global route. Synthesized alone and
   timed without wires, the crossbar went from 902.8 to 771.9 ps and from 5,833 to 4,267 cells;
 - given the top a repair stage after its route and stages judged by content stamps (`1b73567`;
-  the top's repair stage has not run yet).
+  the top's repair stage has not run yet);
+- hung the top's group-buffer macros on a clock branch of their own, led by the registers'
+  mean less a lead set in the repair stage, split the macro pins and hold-critical loads off
+  shared nets, and kept the top's hold repair off the port nets and every net with under 300 ps
+  of setup slack (`616cbb1`, `f709275`), for B-RT-M's worst path, where hold buffers for the
+  macros' write data sat on the rename port's own net. The top's stages now run with 8 threads.
 
-The top's latest runs are on C-RT-L's views. B-RT-L (top of `db0e48b`) was routed in detail
-in seven passes and ended with 2,359 markers, all but six in one patch between the input
-fence and the west edges of the group-buffer macros of lanes 0 and 2 (x under 35 um,
-y = 140 to 180 um), where the cells fill 60 to 80% of their area and 1,050 hold cells stand,
-670 of them on ren_uop inputs that write the macros directly. Its first global route's 139
-overflows were routed round the partitions by the stage's own repair. B-RT-M (RTL of
-`ebe537f`, top flow of `1b73567`) reached global route with no overflow and -69.9 ps: the
-crossbar is gone from the worst paths, and what misses now are rename inputs into the head
-queue's class logic in the same cycle, behind the hold buffers that the macro write data get
-at the port. Those paths and the patch at the west edge are the top's next work.
+The top's latest runs are on C-RT-M's views, with the RTL of `ebe537f`. B-RT-U (top flow of
+`f709275`, 8 threads, working build) reached global route with no overflow, +12.0 ps of setup
+at SS and -4.6 ps of hold at FF on four endpoints behind held nets (B-RT-M: -69.9 ps); its
+detailed route had started when these figures were recorded and is not part of this record.
+B-RT-O (flow of `616cbb1`) ended its first detailed pass with 58,526 markers and was stopped
+for it. The crowded west of the top, where the bins at x = 10 to 20 um hold up to 80% of their
+area in cells, the route's convergence there and every sign-off item of the top remain open.
+B-RT-L (top of `db0e48b`, on C-RT-L's views) was routed in detail in seven passes and ended
+with 2,359 markers, all but six in one patch between the input fence and the west edges of the
+group-buffer macros of lanes 0 and 2.
 CI (`make ci`) passed on clean clones of `ebe537f` (35 minutes) and `a52c03b` (25 minutes)
 with an empty HOME and other runs on the machine, as on `db0e48b` and `6ae6570` before. Yosys crashed while reading the RTL for
 signoff's mutants (malloc: unaligned tcache chunk) in one run on `3f02cd8` and in one on
@@ -89,12 +94,12 @@ Partition figures come from C-RT-M's sign-off run (RTL of `db0e48b`, flow of `78
 | Rename-to-insert latency, idle | at most 8 cycles | 7 on the RTL; 7 on the final netlists of the full outline, zero delay | bench `+test=workload`, `make targets`, `make latency` |
 | Partition setup at SS | 0 ps | +20.3 ps; TT and FF passing (C-RT-I: -209.1 ps) | C-RT-M, signoff |
 | Partition hold | 0 ps | +12.2 ps at FF, +19.2 ps at TT, +25.9 ps at SS (C-RT-I: -25.8 ps at FF) | C-RT-M, signoff |
-| Top setup at SS | 0 ps | -213.3 ps (1,463 of 12,104 endpoints); TT and FF passing | B-RT-G, signoff |
-| Top hold | 0 ps | SS and TT passing; -7.1 ps at FF on 10 head-queue SI pins | B-RT-G, signoff |
+| Top setup at SS | 0 ps | -213.3 ps (1,463 of 12,104 endpoints); TT and FF passing; +12.0 ps at global route in B-RT-U, not signed off | B-RT-G, signoff; B-RT-U flow log |
+| Top hold | 0 ps | SS and TT passing; -7.1 ps at FF on 10 head-queue SI pins; -4.6 ps at FF at global route in B-RT-U (4 endpoints) | B-RT-G, signoff; B-RT-U flow log |
 | Port skew | at most 62.5 ps | partition 24.6 ps at SS (C-RT-M); top 45.9 ps | signoff clocks |
 | Clock slew at TT | at most 60 ps | partition 53.4 ps (C-RT-M; C-RT-L 135.5 ps on 8 pins); top 82.0 ps (72 pins) | signoff clocks |
-| Global route overflow | 0 | 0 at both levels (B-RT-M's first global route at the top) | flow logs |
-| Router markers | 0 | 0 partition after 17 passes of the repair stage's reroute (C-RT-M; its route stage left 1 after 25); top 1,203 after seven passes (B-RT-G), 2,359 after seven (B-RT-L, on C-RT-L's views) | flow logs |
+| Global route overflow | 0 | 0 at both levels (B-RT-U at the top) | flow logs |
+| Router markers | 0 | 0 partition after 17 passes of the repair stage's reroute (C-RT-M; its route stage left 1 after 25); top 1,203 after seven passes (B-RT-G), 2,359 after seven (B-RT-L, on C-RT-L's views), 58,526 after the first pass of B-RT-O (stopped) | flow logs |
 | DRC (kit deck) | 0 | 0 partition (C-RT-M); 93 top, in the strip of the router's markers | signoff drc |
 | LVS | matched | partition passes (C-RT-M); top 114 shorts from the unfinished route | signoff lvs |
 | Flat timing across the hierarchy | as the levels | setup -214.4 ps at SS, crossing paths -122.1 ps (reset into the partitions' clock-gate enables); hold -25.8 ps at FF, crossing -8.8 ps | `make flat-timing` |
@@ -129,8 +134,8 @@ in the clean build of `d8a54f7`, the top's static drop, macros, power, crossings
 mutants; CI.
 
 Open: the partition's pass from a clean checkout beside the locked limits; every top-level miss
-of B-RT-G, since the top has not been signed off since (B-RT-L routed with 2,359 markers and
-B-RT-M at global route, -69.9 ps, both on C-RT-L's views); flat timing, the scan shift
+of B-RT-G, since the top has not been signed off since (B-RT-L routed with 2,359 markers on
+C-RT-L's views, B-RT-U at global route on C-RT-M's, +12.0 ps and -4.6 ps of hold); flat timing, the scan shift
 simulation and the target scripts on the new partition; the partition's timing models, which
 read up to 37.2 ps optimistic against its flat timing (C-RT-M); the ceded
 outline's route and sign-off; the surviving mutants listed in signoff/pending; release 1.0.
