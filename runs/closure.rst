@@ -651,6 +651,21 @@ stage. The path wants its hold delay on the macro branch alone, a later
 clock at the head queue's port registers, or the rename inputs registered
 ahead of the class logic; each is left for the next round.
 
+Partition sign-off beside the locked limits (C-RT-M)
+====================================================
+
+C-RT-M's sign-off ran in the working build, whose copy of the tree had no
+locked limits beside it, so its lock check was N/A. It was repeated on a
+clean clone of 373b163 placed beside the locked limits. build/ held
+C-RT-M's stage databases and views, copied from the working build; every
+stage's content stamp matched the clone's files (each stamp target was run
+and reported no change), so make signoff-cluster FLOW_THREADS=8
+SIGNOFF_JOBS=8 rebuilt no stage and ran signoff on them. The verdict was
+SIGNOFF PASS dq_cluster, 28 checks passed, with the lock check passing
+(2 of 2 locked files unchanged) and the figures of runs/signoff.csv: setup
++20.3 ps, hold +12.2 ps, 31.374 mW, 26,653 synthesized cells. The record
+check compared them with runs/signoff.csv and passed.
+
 Hold delay at the rename port and the macros' clock (B-RT-N to B-RT-U)
 ======================================================================
 

@@ -23,8 +23,10 @@ is not made.** The partition's latest run is C-RT-M (RTL of `db0e48b`, flow of `
 working build rather than a clean checkout): signoff gives SIGNOFF PASS on dq_cluster, with
 setup +20.3 ps at SS, hold +12.2 ps at FF, clock slew 53.4 ps, port skew 24.6 ps, a static drop
 of 0.496% and a clean route, DRC and LVS, and its figures are recorded in runs/signoff.csv.
-The lock check had no locked limits to compare in that build's copy of the tree, so the pass
-is still to be repeated from a clean checkout beside them. The top's
+Its sign-off was repeated on a clean clone of `373b163` placed beside the locked limits, with
+build/ holding C-RT-M's stage databases, whose content stamps match the clone's files, so that
+make rebuilt no stage: SIGNOFF PASS with the same figures and the lock check passing
+(runs/closure.rst). The top's
 last sign-off run is still B-RT-G of the clean build of `d8a54f7` (runs/release_build.rst),
 OPEN on setup, hold, clock slew, slew, routing, DRC and LVS. Every miss stands in
 signoff/pending with its run.
@@ -129,11 +131,12 @@ from synthesis to GDS and timing views, as scripted stages, and the ceded outlin
 the full outline's files; `make signoff` from a clean checkout; the hand-off views (`make
 views`); the project's scripts (scan shift, flat timing, targets, pin comparison, model check,
 latency, sizing), each seen to fail on a bad input; the partition's sign-off in C-RT-M
-(SIGNOFF PASS in a working build, figures in runs/signoff.csv);
+(SIGNOFF PASS, figures in runs/signoff.csv), repeated on a clean clone of `373b163` beside
+the locked limits;
 in the clean build of `d8a54f7`, the top's static drop, macros, power, crossings, port skew and
 mutants; CI.
 
-Open: the partition's pass from a clean checkout beside the locked limits; every top-level miss
+Open: every top-level miss
 of B-RT-G, since the top has not been signed off since (B-RT-L routed with 2,359 markers on
 C-RT-L's views, B-RT-U at global route on C-RT-M's, +12.0 ps and -4.6 ps of hold); flat timing, the scan shift
 simulation and the target scripts on the new partition; the partition's timing models, which
