@@ -79,6 +79,7 @@ B-RT-O    dq_bank     ebe537f      32     8_route   n/a          n/a       n/a  
 B-RT-S    dq_bank     ebe537f      32     8_1_grt   +11.3        0         -35.3     0         5807         n/a
 B-RT-T    dq_bank     ebe537f      32     8_1_grt   +10.0        0         -34.6     0         5808         n/a
 B-RT-U    dq_bank     ebe537f      32     8_1_grt   +12.0        0         -4.6      0         5824         n/a
+B-RT-U    dq_bank     ebe537f      32     8_route   n/a          n/a       n/a       n/a       5824         32,805 / stopped
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.

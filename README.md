@@ -66,11 +66,11 @@ The closure round (runs/closure.rst) has so far:
 
 The top's latest runs are on C-RT-M's views, with the RTL of `ebe537f`. B-RT-U (top flow of
 `f709275`, 8 threads, working build) reached global route with no overflow, +12.0 ps of setup
-at SS and -4.6 ps of hold at FF on four endpoints behind held nets (B-RT-M: -69.9 ps); its
-detailed route had started when these figures were recorded and is not part of this record.
-B-RT-O (flow of `616cbb1`) ended its first detailed pass with 58,526 markers and was stopped
-for it. The crowded west of the top, where the bins at x = 10 to 20 um hold up to 80% of their
-area in cells, the route's convergence there and every sign-off item of the top remain open.
+at SS and -4.6 ps of hold at FF on four endpoints behind held nets (B-RT-M: -69.9 ps). Its
+detailed route stood at 59,320, 33,525 and 32,805 markers after three passes and was stopped
+as not converging: the markers lie in the input fence and west of the lane 0 and 2 macros, as
+in B-RT-L, and now also beside the partitions' west edges, among 796 hold cells on the
+crossbar's lane outputs. The top's route and every sign-off item of the top remain open.
 B-RT-L (top of `db0e48b`, on C-RT-L's views) was routed in detail in seven passes and ended
 with 2,359 markers, all but six in one patch between the input fence and the west edges of the
 group-buffer macros of lanes 0 and 2.
@@ -101,7 +101,7 @@ Partition figures come from C-RT-M's sign-off run (RTL of `db0e48b`, flow of `78
 | Port skew | at most 62.5 ps | partition 24.6 ps at SS (C-RT-M); top 45.9 ps | signoff clocks |
 | Clock slew at TT | at most 60 ps | partition 53.4 ps (C-RT-M; C-RT-L 135.5 ps on 8 pins); top 82.0 ps (72 pins) | signoff clocks |
 | Global route overflow | 0 | 0 at both levels (B-RT-U at the top) | flow logs |
-| Router markers | 0 | 0 partition after 17 passes of the repair stage's reroute (C-RT-M; its route stage left 1 after 25); top 1,203 after seven passes (B-RT-G), 2,359 after seven (B-RT-L, on C-RT-L's views), 58,526 after the first pass of B-RT-O (stopped) | flow logs |
+| Router markers | 0 | 0 partition after 17 passes of the repair stage's reroute (C-RT-M; its route stage left 1 after 25); top 1,203 after seven passes (B-RT-G), 2,359 after seven (B-RT-L, on C-RT-L's views), 32,805 after three (B-RT-U, stopped) | flow logs |
 | DRC (kit deck) | 0 | 0 partition (C-RT-M); 93 top, in the strip of the router's markers | signoff drc |
 | LVS | matched | partition passes (C-RT-M); top 114 shorts from the unfinished route | signoff lvs |
 | Flat timing across the hierarchy | as the levels | setup -214.4 ps at SS, crossing paths -122.1 ps (reset into the partitions' clock-gate enables); hold -25.8 ps at FF, crossing -8.8 ps | `make flat-timing` |
