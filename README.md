@@ -115,7 +115,7 @@ Partition figures come from C-RT-M's sign-off run (RTL of `db0e48b`, flow of `78
 | Code coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage check |
 | Mutants | 85% all, 70% control | top 93.3% and 95% (RTL of `ebe537f`); partition 96.7% and 80% with its own bench (C-RT-M) | signoff mutants |
 | Die, full outline | at most 75,332 um2 | 336.15 x 224.10 um (75,331 um2) | B-RT-G |
-| Die, ceded outline | north 8% ceded | 336.15 x 206.172 um (69,305 um2), pins equal to the full outline's | B-RT-J floorplan, `make bank-compare-pins` |
+| Die, ceded outline | north 8% ceded | 336.15 x 206.172 um (69,305 um2), pins equal to the full outline's; global route +12.3 ps, -20.9 ps hold at FF, not routed (B-RT-V) | B-RT-J floorplan, B-RT-V pin stage, `make bank-compare-pins` |
 | Partition model against flat timing | within a few ps | up to 37.2 ps optimistic (slow setup, xbar_uop inputs; C-RT-I 47.2 ps) | `make model-check` on C-RT-M |
 | Partition cells | about 22,000 | 26,653 after synthesis (QUEUE_DEPTH 32), 23,498 logic cells in C-RT-L | C-RT-M, signoff size |
 | Top's own cells | 45,020 at RTL freeze (limit 90,000) | 39,623 logic cells, 45,008 after synthesis | B-RT-G, signoff size |
