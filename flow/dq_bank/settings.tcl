@@ -16,6 +16,10 @@ set balance_buffer      BUFx4_ASAP7_75t_L
 set balance_wide_buffer BUFx8_ASAP7_75t_L
 set balance_tolerance   5.0
 set macro_clock_lead    40.0
+# The crossbars' clock gate branches arrive this much after the balanced
+# registers (delay_gate_branches in tree.tcl).
+set crossbar_gate_pins  {g_crossbar*u_gate.u_icg/CLK}
+set crossbar_clock_delay 25.0
 # Each macro has a clock buffer of its own, and their driver is fed from a
 # net of the tree within the reach, which arrives by the registers' mean less
 # the lead, the branch's delay and the margin (hang_macro_clocks in

@@ -121,6 +121,29 @@ proc hang_partition_clocks {detached port cell liberty trunk_cell tolerance} {
 # tree that arrives early enough (macro_clocks.tcl). The repair stage pads
 # the branch up to the lead on timing read afresh.
 
+# The crossbar's lane registers launch into the partitions, whose timing
+# model asks 188 ps of hold at a lane pin, so B-RT-U put a hold cell on
+# nearly every lane bit (796 of them beside the partitions' west edges,
+# where its route did not converge), while the steering's paths into the
+# same registers were its worst setup paths. Each crossbar's clock gate
+# branch is therefore padded the given delay past its balanced arrival,
+# which moves time from the partition side of those registers to the
+# steering side.
+proc delay_gate_branches {port pattern delay cell wide_cell tolerance} {
+  lassign [clock_leaves $port] leaves gates
+  set branches {}
+  foreach gate $gates {
+    lassign $gate pin sinks location
+    if {![string match $pattern $pin]} continue
+    lappend branches [list [list $pin] $sinks $location [expr {[mean_arrival $sinks] + $delay}]]
+  }
+  if {[llength $branches] == 0} {
+    utl::error FLW 56 "no clock gate matches $pattern"
+  }
+  set inserted [pad_branches $branches $cell $wide_cell $tolerance 8]
+  puts "figure delayed_gate_branches [llength $branches] buffers $inserted"
+}
+
 proc input_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} { return $iterm }
@@ -214,6 +237,8 @@ set ::clock_tree_built 1
 read_constraints $::env(PROJECT_DIR)/flow/dq_bank/flow.sdc
 estimate_parasitics -placement
 balance_clock_branches clk $balance_buffer $balance_wide_buffer $balance_tolerance $macro_clock_lead
+delay_gate_branches clk $crossbar_gate_pins $crossbar_clock_delay \
+  $balance_buffer $balance_wide_buffer $balance_tolerance
 
 hang_partition_clocks $partition_clocks clk $partition_clock_buffer \
   $::env(CLUSTER_VIEWS)/dq_cluster_slow.lib $trunk_buffer $balance_tolerance
