@@ -81,6 +81,7 @@ B-RT-T    dq_bank     ebe537f      32     8_1_grt   +10.0        0         -34.6
 B-RT-U    dq_bank     ebe537f      32     8_1_grt   +12.0        0         -4.6      0         5824         n/a
 B-RT-U    dq_bank     ebe537f      32     8_route   n/a          n/a       n/a       n/a       5824         32,805 / stopped
 B-RT-V    dq_bank     ebe537f      32     8_1_grt   +12.3        0         -20.9     0         5811         n/a
+B-RT-W    dq_bank     ebe537f      32     8_1_grt   +11.2        0         -15.7     0         5799         n/a
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -100,5 +101,5 @@ The records that follow explain the runs that decided something.
   restructure (C-RT-L, B-RT-K, B-RT-L), the top's detailed route (B-RT-L),
   the crossbar's start choice (B-RT-M), the partition's row-end straps
   and leaf buffers (C-RT-M), and the top's macro clock branch and hold
-  repair off shared nets (B-RT-N to B-RT-U), and the ceded outline on
-  that flow (B-RT-V): closure.rst
+  repair off shared nets (B-RT-N to B-RT-U), the ceded outline on that
+  flow (B-RT-V) and the crossbar lanes clocked late (B-RT-W): closure.rst

@@ -62,7 +62,9 @@ The closure round (runs/closure.rst) has so far:
   mean less a lead set in the repair stage, split the macro pins and hold-critical loads off
   shared nets, and kept the top's hold repair off the port nets and every net with under 300 ps
   of setup slack (`616cbb1`, `f709275`), for B-RT-M's worst path, where hold buffers for the
-  macros' write data sat on the rename port's own net. The top's stages now run with 8 threads.
+  macros' write data sat on the rename port's own net. The top's stages now run with 8 threads;
+- clocked the crossbars' gate branches 25 ps late (`3746a06`), which took 475 hold cells off
+  the crossbar's lane outputs beside the partitions at global route (B-RT-W).
 
 The top's latest runs are on C-RT-M's views, with the RTL of `ebe537f`. B-RT-U (top flow of
 `f709275`, 8 threads, working build) reached global route with no overflow, +12.0 ps of setup
@@ -70,7 +72,10 @@ at SS and -4.6 ps of hold at FF on four endpoints behind held nets (B-RT-M: -69.
 detailed route stood at 59,320, 33,525 and 32,805 markers after three passes and was stopped
 as not converging: the markers lie in the input fence and west of the lane 0 and 2 macros, as
 in B-RT-L, and now also beside the partitions' west edges, among 796 hold cells on the
-crossbar's lane outputs. The top's route and every sign-off item of the top remain open.
+crossbar's lane outputs. With the crossbars' gate branches clocked 25 ps late (`3746a06`),
+B-RT-W's global route kept +11.2 ps of setup with 321 hold cells beside the partitions instead
+of 796, and -15.7 ps of hold on ten length-register scan inputs; it was not routed. The top's
+route and every sign-off item of the top remain open.
 B-RT-L (top of `db0e48b`, on C-RT-L's views) was routed in detail in seven passes and ended
 with 2,359 markers, all but six in one patch between the input fence and the west edges of the
 group-buffer macros of lanes 0 and 2.
