@@ -74,12 +74,13 @@ as not converging: the markers lie in the input fence and west of the lane 0 and
 in B-RT-L, and now also beside the partitions' west edges, among 796 hold cells on the
 crossbar's lane outputs. With the crossbars' gate branches clocked 25 ps late (`3746a06`),
 B-RT-W's global route kept +11.2 ps of setup with 321 hold cells beside the partitions instead
-of 796, and -15.7 ps of hold on ten length-register scan inputs; it was not routed. The top's
+of 796, and -15.7 ps of hold on ten length-register scan inputs; its detailed route counted
+58,204 markers after its first pass and was still running when this was written. The top's
 route and every sign-off item of the top remain open.
 B-RT-L (top of `db0e48b`, on C-RT-L's views) was routed in detail in seven passes and ended
 with 2,359 markers, all but six in one patch between the input fence and the west edges of the
 group-buffer macros of lanes 0 and 2.
-CI (`make ci`) passed on clean clones of `ebe537f` (35 minutes) and `a52c03b` (25 minutes)
+CI (`make ci`) passed on clean clones of `373b163` (29 minutes), `c4a0303` (40 minutes) and `2e55f74` (35 minutes)
 with an empty HOME and other runs on the machine, as on `db0e48b` and `6ae6570` before. Yosys crashed while reading the RTL for
 signoff's mutants (malloc: unaligned tcache chunk) in one run on `3f02cd8` and in one on
 `a979b30`, whose RTL is that of the passing runs; a repeat of the check passed each time. The
