@@ -110,6 +110,18 @@ Wire estimates use the platform's layer resistance and capacitance scaled by
 route, which brings the estimated setup slack of the worst endpoints to the
 extracted one (runs/closure.rst).
 
+The top's global placement is timing-driven with its buffering left
+virtual: each timing-driven round buffers the netlist to weigh its nets and
+removes the buffers again, and design repair buffers the legal placement
+afterwards. With the buffers kept, the placer diverged after its second
+round on every top placement from B-RT-M to B-RT-W and went back to a
+snapshot at 19% overflow, and the legalizer piled the cells that it moved
+against the fences' edges, where the router's markers then lay
+(runs/closure.rst, B-RT-X). After design repair, the buffer that feeds the
+reset inputs of the port gates (ren_ready and every ins_c*_valid) is put
+back on the reset net's root, and the root inverter beside the
+synchronizer's gate that feeds it.
+
 The partition's floorplan puts a partial placement blockage of 35% over the
 payload macro row and its channels for global placement only, so that the
 logic of the west half is not spread among the macros, where its nets would

@@ -83,11 +83,20 @@ set scan_enable_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 
 set scan_enable_net [get_nets [[[$scan_enable_buffer findITerm Y] getNet] getName]]
 set_dont_touch $scan_enable_net
 
+# The timing-driven rounds buffer the netlist only to weigh its nets, and
+# the buffers are removed again (-keep_resize_below_overflow 0): repair
+# after placement buffers the legal placement. Every placement from B-RT-M
+# to B-RT-W kept the buffers of both rounds, and after the second (at 19%
+# overflow) the placer diverged and went back to that snapshot, so the
+# legalizer moved cells three times as far (58,368 um against 19,910 um in
+# B-RT-L) and piled them against the fences' edges, where the router's
+# markers lay.
 global_placement \
   -density     0.60 \
   -pad_left    1 \
   -pad_right   1 \
-  -timing_driven
+  -timing_driven \
+  -keep_resize_below_overflow 0
 unset_dont_touch $scan_enable_net
 
 # ----------------------------------------------------------------------------
@@ -143,6 +152,60 @@ if {![check_setup -verbose]} {
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+
+# repair_design buffers the reset net as a whole, with the port gates'
+# buffers among its loads, so they can end deep in its tree: in B-RT-X the
+# path from the reset synchronizer to ins_c3_valid[3] passed nine buffers
+# before port_reset_buffer and missed by 181.2 ps after the tree stage.
+# Each port reset buffer is put back on the net that its chain of
+# repeaters starts from. That net's driver, the reset tree's root inverter,
+# drives thousands of loads before repair, and global placement left it at
+# (23.2, 22.1) um, 170 um from the synchronizer that feeds it, so the path
+# ran south and back (B-RT-Z, -137.1 ps after the tree stage). A root
+# with a single input is moved beside the first cell ahead of it that is not
+# a buffer, and fed by that cell directly: with the root moved alone, the
+# path still passed four buffers of that cell's own net before the root
+# (B-RT-AA, -68.8 ps at placement).
+proc hoist_port_reset_buffers {} {
+  set hoisted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match port_reset_buffer* [$inst getName]]} continue
+    set input [lindex [signal_inputs [$inst getFirstOutput]] 0]
+    set net [$input getNet]
+    set levels 0
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set net [[lindex [signal_inputs $driver] 0] getNet]
+      incr levels
+    }
+    if {$levels > 0} {
+      $input disconnect
+      $input connect $net
+      incr hoisted
+    }
+    puts [format "port reset buffer %s: %d repeaters skipped, on %s" [$inst getName] $levels [$net getName]]
+    set root [$net getFirstOutput]
+    if {$root eq "NULL" || [llength [signal_inputs $root]] != 1} continue
+    set feed [[[lindex [signal_inputs $root] 0] getNet] getFirstOutput]
+    while {$feed ne "NULL" && [string match BUF* [[[$feed getInst] getMaster] getName]]} {
+      set feed [[[lindex [signal_inputs $feed] 0] getNet] getFirstOutput]
+    }
+    if {$feed eq "NULL"} continue
+    lassign [[$root getInst] getLocation] x0 y0
+    lassign [[$feed getInst] getLocation] x y
+    [$root getInst] setLocation $x $y
+    set root_input [lindex [signal_inputs $root] 0]
+    if {[[$root_input getNet] getFirstOutput] ne $feed} {
+      $root_input disconnect
+      $root_input connect [$feed getNet]
+    }
+    puts [format "reset root %s moved %.1f um to %s" [[$root getInst] getName] \
+      [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]] [[$feed getInst] getName]]
+  }
+  puts [format "figure %-14s %d" port_reset_hoisted $hoisted]
+}
+hoist_port_reset_buffers
 
 # ----------------------------------------------------------------------------
 # Legalization and timing repair
