@@ -15,6 +15,9 @@ set trunk_buffer        BUFx12f_ASAP7_75t_L
 set balance_buffer      BUFx4_ASAP7_75t_L
 set balance_wide_buffer BUFx8_ASAP7_75t_L
 set balance_tolerance   5.0
+# A clock gate with at most this many registers drives them without a tree
+# (collapse_small_gate_trees in tree.tcl).
+set small_gate_sinks    4
 set macro_clock_lead    40.0
 # The crossbars' clock gate branches arrive this much after the balanced
 # registers (delay_gate_branches in tree.tcl).

@@ -178,6 +178,31 @@ proc drive_macro_clock_buffers {buffers net cell} {
   return $input
 }
 
+# Each macro's clock pins go on a buffer of its own beside the macro
+# (macro_clock_buffer), fed at first from the clock port buffer's net, until
+# the branch's driver below takes the buffers over. macro_clock_buffer takes
+# the input net of the cell that it is given, here the first load of that
+# net.
+# attach_macro_clocks, which the partition runs before its branches are
+# balanced, feeds them from the nearest leaf buffer that drives register
+# clock pins; after the top's balance every leaf of the ungated tree may
+# drive balance buffers alone, and in B-RT-X none was left (FLW-0020).
+proc buffer_macro_clocks {detached cell net} {
+  set block [ord::get_db_block]
+  set feed [[[lindex [$net getITerms] 0] getInst] getFirstOutput]
+  set buffers [dict create]
+  foreach entry $detached {
+    lassign $entry name pin root
+    set iterm [[$block findInst $name] findITerm $pin]
+    if {![dict exists $buffers $name]} {
+      set box [$iterm getBBox]
+      dict set buffers $name [macro_clock_buffer $name $feed $cell \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    $iterm connect [dict get $buffers $name]
+  }
+}
+
 # The branch's delay from the driver's input to the macro pins is taken as
 # given (branch_ps), since this session reads it wrong once the branch is
 # built; the margin leaves the repair stage some padding to do.
@@ -189,11 +214,12 @@ proc hang_macro_clocks {detached port cell lead branch_ps margin_ps reach_um} {
     if {!$macro} { lappend registers {*}$pins }
   }
   set latest [expr {[mean_arrival $registers] - $lead - $branch_ps - $margin_ps}]
-  attach_macro_clocks $detached $cell
+  set port_net [port_buffer_net $port]
+  buffer_macro_clocks $detached $cell $port_net
   set buffers [lmap inst [[ord::get_db_block] getInsts] {
     if {[string match macro_clock_buffer* [$inst getName]]} { set inst } else continue
   }]
-  drive_macro_clock_buffers $buffers [port_buffer_net $port] $cell
+  drive_macro_clock_buffers $buffers $port_net $cell
   tap_macro_clock_driver [[ord::get_db_block] findInst macro_clock_driver] $latest $reach_um
   puts "figure macro_clock_buffers [llength $buffers]"
 }
@@ -227,6 +253,53 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# The builder gives every gated net a tree of its own, even one of three
+# registers: each of the 128 length-register gates of the group buffer got
+# three BUFx12f, 384 buffers in all, which stood with the gates in a strip
+# 7 um wide at the input fence's edge (x = 15 to 23 um, y = 140 to 165 um),
+# filled to 85 to 121% of its area at global route, where B-RT-L's route
+# and B-RT-X's second pass left most of their markers. A gate with at most
+# small_gate_sinks registers drives them itself.
+proc collapse_small_gate_trees {max_sinks} {
+  set collapsed 0
+  set removed 0
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate $gate]} continue
+    set root [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    set repeaters {}
+    set nets [list $root]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_clock_repeater $inst]} {
+          lappend repeaters $inst
+          lappend nets [[$inst getFirstOutput] getNet]
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {[llength $repeaters] == 0 || [llength $sinks] > $max_sinks} continue
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    foreach inst $repeaters {
+      set output [[$inst getFirstOutput] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    incr collapsed
+  }
+  puts [format "figure small_gate_trees %d buffers_removed %d" $collapsed $removed]
+}
+collapse_small_gate_trees $small_gate_sinks
 
 detailed_placement
 
