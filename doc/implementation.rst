@@ -36,9 +36,10 @@ Stage  Database     Work
 7      7_1_tree     Clock trees, branch balancing, macro and partition pins
 7      7_cts        SLVT swap, setup and hold repair on the propagated tree
 8      8_1_grt      Global route and repair
-8      8_route      Detailed route
+8      8_route      Detailed route (three passes at the top)
 8      8_2_eco      Slew and hold repair on extracted parasitics, with
-                    the design routed again on its guides
+                    the design routed again on its guides to no marker
+                    (at most 30 passes at the top)
 9      final        Fill, final database, DEF, netlist and SPEF
 10     views        Abstract and one timing view per corner (partition)
 =====  ===========  ===================================================

@@ -62,13 +62,12 @@ set hold_cell_padding   1
 # Routing stages
 # ----------------------------------------------------------------------------
 set layer_adjustment    0.10
-# The first pass stops the detailed router at iteration 6, its seventh
-# pass. Each pass took 16 to 26 minutes in B-RT-C, and three quarters of
-# the markers after the second lay within 40 um of the west edge, among
-# the input registers (two passes on B-RT-C's global route, recorded with
-# B-RT-D).
-set router_iterations   6
-# The repair round after the route routes the whole design again on its
-# guides; the partition's took 15 passes to a clean route.
-set eco_router_iterations 16
+# The route stage gives the repair stage a routed design to extract, and
+# the repair stage routes the whole design again on its own guides, so the
+# route stage stops after its third pass (iteration 2). Its passes took 20
+# to 30 minutes each on the top in B-RT-U and B-RT-X. The repair stage's
+# route ends when no marker is left or after 30 passes; the partition's took
+# 15 to 17.
+set router_iterations   2
+set eco_router_iterations 30
 set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
