@@ -82,6 +82,13 @@ B-RT-U    dq_bank     ebe537f      32     8_1_grt   +12.0        0         -4.6 
 B-RT-U    dq_bank     ebe537f      32     8_route   n/a          n/a       n/a       n/a       5824         32,805 / stopped
 B-RT-V    dq_bank     ebe537f      32     8_1_grt   +12.3        0         -20.9     0         5811         n/a
 B-RT-W    dq_bank     ebe537f      32     8_1_grt   +11.2        0         -15.7     0         5799         n/a
+B-RT-X    dq_bank     ebe537f      32     8_1_grt   -105.8       -1526     -14.8     0         6313         n/a
+B-RT-X    dq_bank     ebe537f      32     8_route   n/a          n/a       n/a       n/a       6313         1,620 / stopped
+B-RT-Y    dq_bank     ebe537f      32     7_cts     -215.9       -28030    -2.6      n/a       6305         n/a
+B-RT-Z    dq_bank     ebe537f      32     7_cts     -137.1       -4328     -7.4      n/a       6298         n/a
+B-RT-AA   dq_bank     ebe537f      32     place     -68.8        -813      -44.5     n/a       5732         n/a
+B-RT-AB   dq_bank     ebe537f      32     8_1_grt   +10.9        0         -10.6     0         6198         n/a
+B-RT-AC   dq_bank     ebe537f      32     8_1_grt   +10.2        0         +1.1      0         6210         n/a
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -102,4 +109,6 @@ The records that follow explain the runs that decided something.
   the crossbar's start choice (B-RT-M), the partition's row-end straps
   and leaf buffers (C-RT-M), and the top's macro clock branch and hold
   repair off shared nets (B-RT-N to B-RT-U), the ceded outline on that
-  flow (B-RT-V) and the crossbar lanes clocked late (B-RT-W): closure.rst
+  flow (B-RT-V), the crossbar lanes clocked late (B-RT-W), and the global
+  placer's divergence, the reset path to the port gates and the small gate
+  trees (B-RT-X to B-RT-AC): closure.rst

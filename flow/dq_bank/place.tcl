@@ -155,13 +155,14 @@ repair_design -slew_margin 20 -cap_margin 20
 
 # repair_design buffers the reset net as a whole, with the port gates'
 # buffers among its loads, so they can end deep in its tree: in B-RT-X the
-# path from the reset synchronizer to ins_c3_valid[3] passed nine buffers
-# before port_reset_buffer and missed by 181.2 ps after the tree stage.
+# path from the reset synchronizer to ins_c3_valid[3] passed eight buffers
+# and the root inverter before port_reset_buffer and missed by 181.2 ps at
+# the repair stage after the tree.
 # Each port reset buffer is put back on the net that its chain of
 # repeaters starts from. That net's driver, the reset tree's root inverter,
 # drives thousands of loads before repair, and global placement left it at
 # (23.2, 22.1) um, 170 um from the synchronizer that feeds it, so the path
-# ran south and back (B-RT-Z, -137.1 ps after the tree stage). A root
+# ran south and back (B-RT-Z, -137.1 ps at the repair stage). A root
 # with a single input is moved beside the first cell ahead of it that is not
 # a buffer, and fed by that cell directly: with the root moved alone, the
 # path still passed four buffers of that cell's own net before the root

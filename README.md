@@ -64,22 +64,29 @@ The closure round (runs/closure.rst) has so far:
   of setup slack (`616cbb1`, `f709275`), for B-RT-M's worst path, where hold buffers for the
   macros' write data sat on the rename port's own net. The top's stages now run with 8 threads;
 - clocked the crossbars' gate branches 25 ps late (`3746a06`), which took 475 hold cells off
-  the crossbar's lane outputs beside the partitions at global route (B-RT-W).
+  the crossbar's lane outputs beside the partitions at global route (B-RT-W);
+- found why the top's route stopped converging after B-RT-L: from B-RT-M on, the global placer
+  kept the buffers of its timing-driven rounds, diverged and went back to a snapshot at 19%
+  overflow, and the legalizer piled cells against the fences' edges. The rounds are now
+  virtual (`75bb9fa`); the port gates' reset buffer goes back on the reset net's root, which
+  stands beside the synchronizer's gate (`75bb9fa`); clock gates of up to four registers drive
+  them without a tree, which removed 384 BUFx12f from the strip at the input fence's edge
+  where B-RT-L's and B-RT-X's last markers lay (`075e3d8`); and the top's route stage runs
+  three passes before the repair stage routes the design again to no marker (`04880a7`).
 
-The top's latest runs are on C-RT-M's views, with the RTL of `ebe537f`. B-RT-U (top flow of
-`f709275`, 8 threads, working build) reached global route with no overflow, +12.0 ps of setup
-at SS and -4.6 ps of hold at FF on four endpoints behind held nets (B-RT-M: -69.9 ps). Its
-detailed route stood at 59,320, 33,525 and 32,805 markers after three passes and was stopped
-as not converging: the markers lie in the input fence and west of the lane 0 and 2 macros, as
-in B-RT-L, and now also beside the partitions' west edges, among 796 hold cells on the
-crossbar's lane outputs. With the crossbars' gate branches clocked 25 ps late (`3746a06`),
-B-RT-W's global route kept +11.2 ps of setup with 321 hold cells beside the partitions instead
-of 796, and -15.7 ps of hold on ten length-register scan inputs; its detailed route counted
-58,204 markers after its first pass and was still running when this was written. The top's
-route and every sign-off item of the top remain open.
-B-RT-L (top of `db0e48b`, on C-RT-L's views) was routed in detail in seven passes and ended
-with 2,359 markers, all but six in one patch between the input fence and the west edges of the
-group-buffer macros of lanes 0 and 2.
+The top's latest runs are on C-RT-M's views, with the RTL of `ebe537f` (8 threads, working
+build). B-RT-U and B-RT-W (flows of `f709275` and `3746a06`) reached global route with +12.0
+and +11.2 ps of setup, but B-RT-U's detailed route stood at 32,805 markers after three passes,
+because their placements had diverged. With the placer's rounds virtual, B-RT-X's route fell
+to 26,389, 8,149, 7,599, 2,337, 1,863 and 1,620 markers in six passes (B-RT-L: 30,244 to 2,517),
+1,612 of the last in the strip of the small gates' clock buffers; it was stopped, since its
+reset path missed by 105.8 ps at global route. B-RT-AB, the top flow of `04880a7` from
+placement, reached global route with +10.9 ps of setup at SS, -10.6 ps of hold at FF on five
+endpoints and no overflow; its detailed route counted 24,223 and 6,056 markers after its first
+two passes and was running when this was written, to be followed by the repair stage's
+reroute, the final stage and sign-off. B-RT-AC, the ceded outline on the same flow, reached
+global route with +10.2 ps of setup, +1.1 ps of hold and no overflow. The top's route and
+every sign-off item of the top remain open.
 CI (`make ci`) passed on clean clones of `373b163` (29 minutes), `c4a0303` (40 minutes) and `2e55f74` (35 minutes)
 with an empty HOME and other runs on the machine, as on `db0e48b` and `6ae6570` before. Yosys crashed while reading the RTL for
 signoff's mutants (malloc: unaligned tcache chunk) in one run on `3f02cd8` and in one on
@@ -93,7 +100,7 @@ keep-outs](doc/images/dq_cluster_final.png)
 by scripts/layout_picture.py from its 8_route database: the partitions' abstracts in the east
 column and the group-buffer macros in two columns at the west](doc/images/dq_bank_route.png)
 
-Partition figures come from C-RT-M's sign-off run (RTL of `db0e48b`, flow of `7820beb`, working build) and top figures from the clean build of `d8a54f7` (B-RT-G), unless a run is named.
+Partition figures come from C-RT-M's sign-off run (RTL of `db0e48b`, flow of `7820beb`, working build) and top figures from the clean build of `d8a54f7` (B-RT-G), unless a run is named; B-RT-AB and B-RT-AC are the top flow of `04880a7`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -102,12 +109,12 @@ Partition figures come from C-RT-M's sign-off run (RTL of `db0e48b`, flow of `78
 | Rename-to-insert latency, idle | at most 8 cycles | 7 on the RTL; 7 on the final netlists of the full outline, zero delay | bench `+test=workload`, `make targets`, `make latency` |
 | Partition setup at SS | 0 ps | +20.3 ps; TT and FF passing (C-RT-I: -209.1 ps) | C-RT-M, signoff |
 | Partition hold | 0 ps | +12.2 ps at FF, +19.2 ps at TT, +25.9 ps at SS (C-RT-I: -25.8 ps at FF) | C-RT-M, signoff |
-| Top setup at SS | 0 ps | -213.3 ps (1,463 of 12,104 endpoints); TT and FF passing; +12.0 ps at global route in B-RT-U, not signed off | B-RT-G, signoff; B-RT-U flow log |
-| Top hold | 0 ps | SS and TT passing; -7.1 ps at FF on 10 head-queue SI pins; -4.6 ps at FF at global route in B-RT-U (4 endpoints) | B-RT-G, signoff; B-RT-U flow log |
+| Top setup at SS | 0 ps | -213.3 ps (1,463 of 12,104 endpoints); TT and FF passing; +10.9 ps at global route in B-RT-AB, not signed off | B-RT-G, signoff; B-RT-AB flow log |
+| Top hold | 0 ps | SS and TT passing; -7.1 ps at FF on 10 head-queue SI pins; -10.6 ps at FF at global route in B-RT-AB (5 endpoints) | B-RT-G, signoff; B-RT-AB flow log |
 | Port skew | at most 62.5 ps | partition 24.6 ps at SS (C-RT-M); top 45.9 ps | signoff clocks |
 | Clock slew at TT | at most 60 ps | partition 53.4 ps (C-RT-M; C-RT-L 135.5 ps on 8 pins); top 82.0 ps (72 pins) | signoff clocks |
-| Global route overflow | 0 | 0 at both levels (B-RT-U at the top) | flow logs |
-| Router markers | 0 | 0 partition after 17 passes of the repair stage's reroute (C-RT-M; its route stage left 1 after 25); top 1,203 after seven passes (B-RT-G), 2,359 after seven (B-RT-L, on C-RT-L's views), 32,805 after three (B-RT-U, stopped) | flow logs |
+| Global route overflow | 0 | 0 at both levels (B-RT-AB and B-RT-AC at the top) | flow logs |
+| Router markers | 0 | 0 partition after 17 passes of the repair stage's reroute (C-RT-M; its route stage left 1 after 25); top 1,203 after seven passes (B-RT-G), 2,359 after seven (B-RT-L, on C-RT-L's views), 32,805 after three (B-RT-U, stopped), 1,620 after six (B-RT-X, stopped), B-RT-AB being routed | flow logs |
 | DRC (kit deck) | 0 | 0 partition (C-RT-M); 93 top, in the strip of the router's markers | signoff drc |
 | LVS | matched | partition passes (C-RT-M); top 114 shorts from the unfinished route | signoff lvs |
 | Flat timing across the hierarchy | as the levels | setup -214.4 ps at SS, crossing paths -122.1 ps (reset into the partitions' clock-gate enables); hold -25.8 ps at FF, crossing -8.8 ps | `make flat-timing` |
@@ -121,7 +128,7 @@ Partition figures come from C-RT-M's sign-off run (RTL of `db0e48b`, flow of `78
 | Code coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage check |
 | Mutants | 85% all, 70% control | top 93.3% and 95% (RTL of `ebe537f`); partition 96.7% and 80% with its own bench (C-RT-M) | signoff mutants |
 | Die, full outline | at most 75,332 um2 | 336.15 x 224.10 um (75,331 um2) | B-RT-G |
-| Die, ceded outline | north 8% ceded | 336.15 x 206.172 um (69,305 um2), pins equal to the full outline's; global route +12.3 ps, -20.9 ps hold at FF, not routed (B-RT-V) | B-RT-J floorplan, B-RT-V pin stage, `make bank-compare-pins` |
+| Die, ceded outline | north 8% ceded | 336.15 x 206.172 um (69,305 um2), pins equal to the full outline's; global route +10.2 ps, +1.1 ps hold at FF, not routed (B-RT-AC) | B-RT-J floorplan, B-RT-V pin stage, `make bank-compare-pins`, B-RT-AC flow log |
 | Partition model against flat timing | within a few ps | up to 37.2 ps optimistic (slow setup, xbar_uop inputs; C-RT-I 47.2 ps) | `make model-check` on C-RT-M |
 | Partition cells | about 22,000 | 26,653 after synthesis (QUEUE_DEPTH 32), 23,498 logic cells in C-RT-L | C-RT-M, signoff size |
 | Top's own cells | 45,020 at RTL freeze (limit 90,000) | 39,623 logic cells, 45,008 after synthesis | B-RT-G, signoff size |
@@ -144,7 +151,8 @@ mutants; CI.
 
 Open: every top-level miss
 of B-RT-G, since the top has not been signed off since (B-RT-L routed with 2,359 markers on
-C-RT-L's views, B-RT-U at global route on C-RT-M's, +12.0 ps and -4.6 ps of hold); flat timing, the scan shift
+C-RT-L's views; B-RT-AB at global route on C-RT-M's, +10.9 ps and -10.6 ps of hold, its route
+running); flat timing, the scan shift
 simulation and the target scripts on the new partition; the partition's timing models, which
 read up to 37.2 ps optimistic against its flat timing (C-RT-M); the ceded
 outline's route and sign-off; the surviving mutants listed in signoff/pending; release 1.0.
