@@ -89,6 +89,7 @@ B-RT-Z    dq_bank     ebe537f      32     7_cts     -137.1       -4328     -7.4 
 B-RT-AA   dq_bank     ebe537f      32     place     -68.8        -813      -44.5     n/a       5732         n/a
 B-RT-AB   dq_bank     ebe537f      32     8_1_grt   +10.9        0         -10.6     0         6198         n/a
 B-RT-AC   dq_bank     ebe537f      32     8_1_grt   +10.2        0         +1.1      0         6210         n/a
+B-RT-AB   dq_bank     ebe537f      32     8_route   n/a          n/a       n/a       n/a       6198         5,517 / not run
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.

@@ -8,7 +8,7 @@ scheduler queues under credit flow control. Each cluster is a hardened partition
 placed four times) with a 32-entry collapsing queue, four 64x64 payload banks and a one-cycle
 pick. Control and status are on APB3 at 100 MHz.
 
-![Placed top level (B-RT-G, flow of d8a54f7): the input band along the west edge, a channel,
+![Placed top level (B-RT-AB, flow of 04880a7, made by scripts/layout_picture.py from its 6_place database): the input band along the west edge, a channel,
 group-buffer macros in two columns, the top's logic, and the four partitions in one column at
 the east; the north strip stays empty for the ceded outline](doc/images/dq_bank_place.png)
 
@@ -83,11 +83,12 @@ to 26,389, 8,149, 7,599, 2,337, 1,863 and 1,620 markers in six passes (B-RT-L: 3
 reset path missed by 105.8 ps at global route. B-RT-AB, the top flow of `04880a7` from
 placement, reached global route with +10.9 ps of setup at SS, -10.6 ps of hold at FF on five
 endpoints and no overflow; its detailed route counted 24,223 and 6,056 markers after its first
-two passes and was running when this was written, to be followed by the repair stage's
-reroute, the final stage and sign-off. B-RT-AC, the ceded outline on the same flow, reached
+two passes and 5,517 after its third, with no patch left; the repair stage then added 142
+hold buffers on the extracted route and was routing the design again when this was written, to
+be followed by the final stage and sign-off. B-RT-AC, the ceded outline on the same flow, reached
 global route with +10.2 ps of setup, +1.1 ps of hold and no overflow. The top's route and
 every sign-off item of the top remain open.
-CI (`make ci`) passed on clean clones of `373b163` (29 minutes), `c4a0303` (40 minutes) and `2e55f74` (35 minutes)
+CI (`make ci`) passed on clean clones of `373b163` (29 minutes), `c4a0303` (40 minutes), `2e55f74` (35 minutes) and `93f33e2` (27 minutes)
 with an empty HOME and other runs on the machine, as on `db0e48b` and `6ae6570` before. Yosys crashed while reading the RTL for
 signoff's mutants (malloc: unaligned tcache chunk) in one run on `3f02cd8` and in one on
 `a979b30`, whose RTL is that of the passing runs; a repeat of the check passed each time. The
