@@ -84,8 +84,9 @@ reset path missed by 105.8 ps at global route. B-RT-AB, the top flow of `04880a7
 placement, reached global route with +10.9 ps of setup at SS, -10.6 ps of hold at FF on five
 endpoints and no overflow; its detailed route counted 24,223 and 6,056 markers after its first
 two passes and 5,517 after its third, with no patch left; the repair stage then added 142
-hold buffers on the extracted route and was routing the design again when this was written, to
-be followed by the final stage and sign-off. B-RT-AC, the ceded outline on the same flow, reached
+hold buffers on the extracted route and routed the design again to no marker in 17 passes, the
+first clean route of the top in the closure round. Its final stage and sign-off were running
+when this was written. B-RT-AC, the ceded outline on the same flow, reached
 global route with +10.2 ps of setup, +1.1 ps of hold and no overflow. The top's route and
 every sign-off item of the top remain open.
 CI (`make ci`) passed on clean clones of `373b163` (29 minutes), `c4a0303` (40 minutes), `2e55f74` (35 minutes) and `93f33e2` (27 minutes)
@@ -115,7 +116,7 @@ Partition figures come from C-RT-M's sign-off run (RTL of `db0e48b`, flow of `78
 | Port skew | at most 62.5 ps | partition 24.6 ps at SS (C-RT-M); top 45.9 ps | signoff clocks |
 | Clock slew at TT | at most 60 ps | partition 53.4 ps (C-RT-M; C-RT-L 135.5 ps on 8 pins); top 82.0 ps (72 pins) | signoff clocks |
 | Global route overflow | 0 | 0 at both levels (B-RT-AB and B-RT-AC at the top) | flow logs |
-| Router markers | 0 | 0 partition after 17 passes of the repair stage's reroute (C-RT-M; its route stage left 1 after 25); top 1,203 after seven passes (B-RT-G), 2,359 after seven (B-RT-L, on C-RT-L's views), 32,805 after three (B-RT-U, stopped), 1,620 after six (B-RT-X, stopped), B-RT-AB being routed | flow logs |
+| Router markers | 0 | 0 partition after 17 passes of the repair stage's reroute (C-RT-M; its route stage left 1 after 25); top 1,203 after seven passes (B-RT-G), 2,359 after seven (B-RT-L, on C-RT-L's views), 32,805 after three (B-RT-U, stopped), 1,620 after six (B-RT-X, stopped); 0 after 17 passes of the repair stage's reroute (B-RT-AB) | flow logs |
 | DRC (kit deck) | 0 | 0 partition (C-RT-M); 93 top, in the strip of the router's markers | signoff drc |
 | LVS | matched | partition passes (C-RT-M); top 114 shorts from the unfinished route | signoff lvs |
 | Flat timing across the hierarchy | as the levels | setup -214.4 ps at SS, crossing paths -122.1 ps (reset into the partitions' clock-gate enables); hold -25.8 ps at FF, crossing -8.8 ps | `make flat-timing` |
@@ -152,8 +153,7 @@ mutants; CI.
 
 Open: every top-level miss
 of B-RT-G, since the top has not been signed off since (B-RT-L routed with 2,359 markers on
-C-RT-L's views; B-RT-AB at global route on C-RT-M's, +10.9 ps and -10.6 ps of hold, its route
-running); flat timing, the scan shift
+C-RT-L's views; B-RT-AB routed clean on C-RT-M's, its sign-off running); flat timing, the scan shift
 simulation and the target scripts on the new partition; the partition's timing models, which
 read up to 37.2 ps optimistic against its flat timing (C-RT-M); the ceded
 outline's route and sign-off; the surviving mutants listed in signoff/pending; release 1.0.
