@@ -98,9 +98,12 @@ crash is in the installed tool, and no workaround is applied.
 ![Routed partition (C-RT-M): the payload macros in one row in the east half, with their pin
 keep-outs](doc/images/dq_cluster_final.png)
 
-![Top after detailed route (B-RT-L, 2,359 markers left), without the power-only M8/M9 mesh, made
-by scripts/layout_picture.py from its 8_route database: the partitions' abstracts in the east
-column and the group-buffer macros in two columns at the west](doc/images/dq_bank_route.png)
+![Top after the repair stage's reroute (B-RT-AB, flow of `04880a7`, no marker left), without the
+power-only M8/M9 mesh, made by scripts/layout_picture.py from its 8_2_eco database: the
+partitions' abstracts in the east column and the group-buffer macros in two columns at the
+west](doc/images/dq_bank_route.png)
+
+The same top with fill, from its final database: doc/images/dq_bank_final.png.
 
 Partition figures come from C-RT-M's sign-off run (RTL of `db0e48b`, flow of `7820beb`, working build) and top figures from the clean build of `d8a54f7` (B-RT-G), unless a run is named; B-RT-AB and B-RT-AC are the top flow of `04880a7`.
 
