@@ -46,11 +46,18 @@ proc changed_cells {before} {
 # then routes the whole design again on the incremental global route: with
 # only the touched nets' wires removed it took every net up again over the
 # old wires and stood at over a million markers in its first pass.
-proc repair_routed_design {hold_margin spef} {
+# With a setup margin given, setup is repaired as well, after the slew and
+# before hold, by sizing, threshold swaps and pin swaps alone: on the routed
+# database the resizer's buffer moves estimate from global routes that the
+# session does not hold and stop (RSZ-0074). On B-RT-AB's final database with
+# its SPEF (-17.2 ps at SS, where global route had read no path under
+# +10.9 ps) those moves gave +7.7 ps with 39 cells resized and 11 pin swaps.
+proc repair_routed_design {hold_margin spef {setup_margin ""}} {
   set block [ord::get_db_block]
 
   rename_nets_named_as_cells
   read_extracted_parasitics $spef
+  report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_check_types -max_slew -violators -digits 1
 
@@ -58,6 +65,11 @@ proc repair_routed_design {hold_margin spef} {
   set before [cell_snapshot]
 
   repair_design
+  if {$setup_margin ne ""} {
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp \
+      -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    report_worst_slack -max -digits 1
+  }
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
   set edited [changed_cells $before]
