@@ -26,10 +26,13 @@ of 0.496% and a clean route, DRC and LVS, and its figures are recorded in runs/s
 Its sign-off was repeated on a clean clone of `373b163` placed beside the locked limits, with
 build/ holding C-RT-M's stage databases, whose content stamps match the clone's files, so that
 make rebuilt no stage: SIGNOFF PASS with the same figures and the lock check passing
-(runs/closure.rst). The top's
-last sign-off run is still B-RT-G of the clean build of `d8a54f7` (runs/release_build.rst),
-OPEN on setup, hold, clock slew, slew, routing, DRC and LVS. Every miss stands in
-signoff/pending with its run.
+(runs/closure.rst). The top's latest sign-off run is B-RT-AB (top flow of `04880a7` on
+C-RT-M's views, working build): routing, DRC, LVS, hold (+8.5 ps at FF), port skew, clock slew
+(36.0 ps), static drop (1.208%), equivalence, gate simulation and levels pass, and three items
+stay open: setup at SS (-17.2 ps on 40 steering endpoints), slew on three pins of the
+scan_mode port buffer's net (405.4 ps at SS) and the record. The earlier clean build of
+`d8a54f7` (B-RT-G, runs/release_build.rst) was OPEN on setup, hold, clock slew, slew, routing,
+DRC and LVS. Every miss stands in signoff/pending with its run.
 
 The closure round (runs/closure.rst) has so far:
 
@@ -85,8 +88,9 @@ placement, reached global route with +10.9 ps of setup at SS, -10.6 ps of hold a
 endpoints and no overflow; its detailed route counted 24,223 and 6,056 markers after its first
 two passes and 5,517 after its third, with no patch left; the repair stage then added 142
 hold buffers on the extracted route and routed the design again to no marker in 17 passes, the
-first clean route of the top in the closure round. Its final stage and sign-off were running
-when this was written. B-RT-AC, the ceded outline on the same flow, reached
+first clean route of the top in the closure round. Its sign-off is given above; the repair
+stage of `a3e8a25` adds setup repair on the extracted route (by sizing and threshold and pin
+swaps, +7.7 ps on B-RT-AB's final database), which has not yet run with its reroute. B-RT-AC, the ceded outline on the same flow, reached
 global route with +10.2 ps of setup, +1.1 ps of hold and no overflow. The top's route and
 every sign-off item of the top remain open.
 CI (`make ci`) passed on clean clones of `373b163` (29 minutes), `c4a0303` (40 minutes), `2e55f74` (35 minutes) and `93f33e2` (27 minutes)
@@ -105,7 +109,7 @@ west](doc/images/dq_bank_route.png)
 
 The same top with fill, from its final database: doc/images/dq_bank_final.png.
 
-Partition figures come from C-RT-M's sign-off run (RTL of `db0e48b`, flow of `7820beb`, working build) and top figures from the clean build of `d8a54f7` (B-RT-G), unless a run is named; B-RT-AB and B-RT-AC are the top flow of `04880a7`.
+Partition figures come from C-RT-M's sign-off run (RTL of `db0e48b`, flow of `7820beb`, working build) and top figures from B-RT-AB's sign-off run (RTL of `ebe537f`, top flow of `04880a7`, working build) or the clean build of `d8a54f7` (B-RT-G), as named; B-RT-AC is the ceded outline on the flow of `04880a7`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -114,21 +118,21 @@ Partition figures come from C-RT-M's sign-off run (RTL of `db0e48b`, flow of `78
 | Rename-to-insert latency, idle | at most 8 cycles | 7 on the RTL; 7 on the final netlists of the full outline, zero delay | bench `+test=workload`, `make targets`, `make latency` |
 | Partition setup at SS | 0 ps | +20.3 ps; TT and FF passing (C-RT-I: -209.1 ps) | C-RT-M, signoff |
 | Partition hold | 0 ps | +12.2 ps at FF, +19.2 ps at TT, +25.9 ps at SS (C-RT-I: -25.8 ps at FF) | C-RT-M, signoff |
-| Top setup at SS | 0 ps | -213.3 ps (1,463 of 12,104 endpoints); TT and FF passing; +10.9 ps at global route in B-RT-AB, not signed off | B-RT-G, signoff; B-RT-AB flow log |
-| Top hold | 0 ps | SS and TT passing; -7.1 ps at FF on 10 head-queue SI pins; -10.6 ps at FF at global route in B-RT-AB (5 endpoints) | B-RT-G, signoff; B-RT-AB flow log |
-| Port skew | at most 62.5 ps | partition 24.6 ps at SS (C-RT-M); top 45.9 ps | signoff clocks |
-| Clock slew at TT | at most 60 ps | partition 53.4 ps (C-RT-M; C-RT-L 135.5 ps on 8 pins); top 82.0 ps (72 pins) | signoff clocks |
+| Top setup at SS | 0 ps | -17.2 ps (40 of 12,106 endpoints, steering paths); TT and FF passing (B-RT-G: -213.3 ps) | B-RT-AB, signoff |
+| Top hold | 0 ps | +8.5 ps at FF; SS and TT passing (B-RT-G: -7.1 ps at FF) | B-RT-AB, signoff |
+| Port skew | at most 62.5 ps | partition 24.6 ps at SS (C-RT-M); top 24.7 ps at SS (B-RT-AB) | signoff clocks |
+| Clock slew at TT | at most 60 ps | partition 53.4 ps (C-RT-M; C-RT-L 135.5 ps on 8 pins); top 36.0 ps (B-RT-AB; B-RT-G 82.0 ps on 72 pins) | signoff clocks |
 | Global route overflow | 0 | 0 at both levels (B-RT-AB and B-RT-AC at the top) | flow logs |
 | Router markers | 0 | 0 partition after 17 passes of the repair stage's reroute (C-RT-M; its route stage left 1 after 25); top 1,203 after seven passes (B-RT-G), 2,359 after seven (B-RT-L, on C-RT-L's views), 32,805 after three (B-RT-U, stopped), 1,620 after six (B-RT-X, stopped); 0 after 17 passes of the repair stage's reroute (B-RT-AB) | flow logs |
-| DRC (kit deck) | 0 | 0 partition (C-RT-M); 93 top, in the strip of the router's markers | signoff drc |
-| LVS | matched | partition passes (C-RT-M); top 114 shorts from the unfinished route | signoff lvs |
+| DRC (kit deck) | 0 | 0 partition (C-RT-M); 0 top (B-RT-AB, on 157 of 782 windows; B-RT-G 93) | signoff drc |
+| LVS | matched | partition passes (C-RT-M); top passes (B-RT-AB; B-RT-G 114 shorts) | signoff lvs |
 | Flat timing across the hierarchy | as the levels | setup -214.4 ps at SS, crossing paths -122.1 ps (reset into the partitions' clock-gate enables); hold -25.8 ps at FF, crossing -8.8 ps | `make flat-timing` |
-| SLVT share | at most 35% | 4.5% partition (C-RT-M); 1.3% top, 0.4% whole block (B-RT-G) | flow figures, `make targets` |
+| SLVT share | at most 35% | 4.5% partition (C-RT-M); 12.1% top (B-RT-AB final stage); 1.3% top, 0.4% whole block (B-RT-G) | flow figures, `make targets` |
 | Partition starting utilization | 50% | 50.0% | `make targets` |
 | Channels between partitions | at most 12 um | 9.72 um | `make targets` |
 | Layers | partition M1-M6, top M1-M7 | as required; nothing routed on M8 or M9 | signoff routing |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.496% VDD, 0.47% VSS (C-RT-M; C-RT-L 0.724%); top 1.17%, 1.67% together on C-RT-I's views (B-RT-G) | signoff ir, `make targets` |
-| Power at TT on the workload | none set | 31.4 mW partition (22.7 mW macros, C-RT-M); 171.9 mW top with the partitions (157.0 mW macros, B-RT-G) | signoff power |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.496% VDD, 0.47% VSS (C-RT-M; C-RT-L 0.724%); top 1.208% VDD, 1.199% VSS (B-RT-AB); 1.67% together on C-RT-I's views (B-RT-G) | signoff ir, `make targets` |
+| Power at TT on the workload | none set | 31.4 mW partition (22.7 mW macros, C-RT-M); 190.0 mW top with the partitions (173.9 mW macros, B-RT-AB) | signoff power |
 | Scan chains | 21, every scan flop on one | 21 of 21 shift (13,498 flops) | `make scan-sim` |
 | Code coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage check |
 | Mutants | 85% all, 70% control | top 93.3% and 95% (RTL of `ebe537f`); partition 96.7% and 80% with its own bench (C-RT-M) | signoff mutants |
@@ -152,11 +156,12 @@ latency, sizing), each seen to fail on a bad input; the partition's sign-off in 
 (SIGNOFF PASS, figures in runs/signoff.csv), repeated on a clean clone of `373b163` beside
 the locked limits;
 in the clean build of `d8a54f7`, the top's static drop, macros, power, crossings, port skew and
-mutants; CI.
+mutants; in B-RT-AB (working build), the top's route, DRC, LVS, hold, clock slew and port skew;
+CI.
 
-Open: every top-level miss
-of B-RT-G, since the top has not been signed off since (B-RT-L routed with 2,359 markers on
-C-RT-L's views; B-RT-AB routed clean on C-RT-M's, its sign-off running); flat timing, the scan shift
+Open: the top's sign-off, where B-RT-AB (routed clean on C-RT-M's views, working build) is open
+on setup at SS (-17.2 ps), three slew pins and the record; the top's sign-off from a clean
+checkout beside the locked limits; flat timing, the scan shift
 simulation and the target scripts on the new partition; the partition's timing models, which
 read up to 37.2 ps optimistic against its flat timing (C-RT-M); the ceded
 outline's route and sign-off; the surviving mutants listed in signoff/pending; release 1.0.
