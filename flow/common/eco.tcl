@@ -52,7 +52,13 @@ proc changed_cells {before} {
 # session does not hold and stop (RSZ-0074). On B-RT-AB's final database with
 # its SPEF (-17.2 ps at SS, where global route had read no path under
 # +10.9 ps) those moves gave +7.7 ps with 39 cells resized and 11 pin swaps.
-proc repair_routed_design {hold_margin spef {setup_margin ""}} {
+# Ports that the mode constraints hold by case analysis are given as
+# {port value ...}; design repair leaves a constant net alone, so their case
+# analysis is lifted for design repair only. B-RT-AB's scan_mode port
+# buffer drove its seven loads with 405.4 ps of slew at SS in sign-off, and
+# on its final database design repair found that net only with scan_mode
+# free (three buffers).
+proc repair_routed_design {hold_margin spef {setup_margin ""} {free_ports {}}} {
   set block [ord::get_db_block]
 
   rename_nets_named_as_cells
@@ -64,7 +70,13 @@ proc repair_routed_design {hold_margin spef {setup_margin ""}} {
   global_route -start_incremental
   set before [cell_snapshot]
 
+  foreach {port value} $free_ports {
+    unset_case_analysis [get_ports $port]
+  }
   repair_design
+  foreach {port value} $free_ports {
+    set_case_analysis $value [get_ports $port]
+  }
   if {$setup_margin ne ""} {
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp \
       -skip_buffer_removal -skip_buffering -skip_gate_cloning
