@@ -37,9 +37,10 @@ Stage  Database     Work
 7      7_cts        SLVT swap, setup and hold repair on the propagated tree
 8      8_1_grt      Global route and repair
 8      8_route      Detailed route (three passes at the top)
-8      8_2_eco      Slew and hold repair on extracted parasitics, with
-                    the design routed again on its guides to no marker
-                    (at most 30 passes at the top)
+8      8_2_eco      Slew and hold repair on extracted parasitics (and
+                    setup at the top), with the design routed again on
+                    its guides to no marker (at most 30 passes at the
+                    top)
 9      final        Fill, final database, DEF, netlist and SPEF
 10     views        Abstract and one timing view per corner (partition)
 =====  ===========  ===================================================
@@ -104,7 +105,11 @@ buffers the first net of a failing path that it may touch, ahead of all that
 net's failing loads, and it weighs the delay against the best setup slack
 among those loads; on a shared net the delay then lands on a critical path
 (runs/closure.rst, B-RT-M to B-RT-U). The repair stage after the route holds
-the port nets alone, since its slew repair must reach the critical nets.
+the port nets alone, since its slew and setup repair must reach the critical
+nets. At the top it repairs setup on the extracted route by sizing and by
+threshold and pin swaps, since the resizer's buffer moves need global
+routes that the stage does not hold, and it lifts the case analysis of
+scan_mode for design repair, which otherwise leaves a constant net alone.
 
 Wire estimates use the platform's layer resistance and capacitance scaled by
 1.3 for placement at both levels, and by 1.18 for the partition's global

@@ -92,6 +92,7 @@ B-RT-AC   dq_bank     ebe537f      32     8_1_grt   +10.2        0         +1.1 
 B-RT-AB   dq_bank     ebe537f      32     8_route   n/a          n/a       n/a       n/a       6198         5,517 / not run
 B-RT-AB   dq_bank     ebe537f      32     8_2_eco   n/a          n/a       n/a       n/a       n/a          0 / see record
 B-RT-AB   dq_bank     ebe537f      32     final     -17.2        -353      +10.1     n/a       6208         0 / 0
+B-RT-AC   dq_bank     ebe537f      32     8_route   n/a          n/a       n/a       n/a       6210         5,423 / not run
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.

@@ -90,9 +90,12 @@ two passes and 5,517 after its third, with no patch left; the repair stage then 
 hold buffers on the extracted route and routed the design again to no marker in 17 passes, the
 first clean route of the top in the closure round. Its sign-off is given above; the repair
 stage of `a3e8a25` adds setup repair on the extracted route (by sizing and threshold and pin
-swaps, +7.7 ps on B-RT-AB's final database), which has not yet run with its reroute. B-RT-AC, the ceded outline on the same flow, reached
-global route with +10.2 ps of setup, +1.1 ps of hold and no overflow. The top's route and
-every sign-off item of the top remain open.
+swaps, +7.7 ps on B-RT-AB's final database) and `8391f14` frees scan_mode for design repair
+there; neither has yet run with the stage's reroute.
+B-RT-AC, the ceded outline on the same flow, reached global route with +10.2 ps of setup,
++1.1 ps of hold and no overflow, and its route stage left 5,423 markers after three passes, as
+B-RT-AB's did. The top's setup at SS, three slew pins and its record remain open, and the
+ceded outline's repair stage and sign-off have not run.
 CI (`make ci`) passed on clean clones of `373b163` (29 minutes), `c4a0303` (40 minutes), `2e55f74` (35 minutes) and `93f33e2` (27 minutes)
 with an empty HOME and other runs on the machine, as on `db0e48b` and `6ae6570` before. Yosys crashed while reading the RTL for
 signoff's mutants (malloc: unaligned tcache chunk) in one run on `3f02cd8` and in one on
