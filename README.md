@@ -96,7 +96,7 @@ B-RT-AC, the ceded outline on the same flow, reached global route with +10.2 ps 
 +1.1 ps of hold and no overflow, and its route stage left 5,423 markers after three passes, as
 B-RT-AB's did. The top's setup at SS, three slew pins and its record remain open, and the
 ceded outline's repair stage and sign-off have not run.
-CI (`make ci`) passed on clean clones of `373b163` (29 minutes), `c4a0303` (40 minutes), `2e55f74` (35 minutes) and `93f33e2` (27 minutes)
+CI (`make ci`) passed on clean clones of `373b163` (29 minutes), `c4a0303` (40 minutes), `2e55f74` (35 minutes), `93f33e2` (27 minutes), and `2d6d7a1` and `eabc141` (34 minutes each, side by side)
 with an empty HOME and other runs on the machine, as on `db0e48b` and `6ae6570` before. Yosys crashed while reading the RTL for
 signoff's mutants (malloc: unaligned tcache chunk) in one run on `3f02cd8` and in one on
 `a979b30`, whose RTL is that of the passing runs; a repeat of the check passed each time. The
