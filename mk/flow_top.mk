@@ -198,13 +198,13 @@ $(BANK_STAGES)/8_2_eco.odb: $(BANK_STAGES)/8_route.odb $(BANK_STAMPS)/8_2_eco
 # The threshold swaps of the final stage are chosen on the extraction of
 # the finished route, in a session of their own.
 $(BANK_STAMPS)/8_3_swaps: FORCE
-	$(call stamp,flow/dq_bank/swap.tcl flow/common/route.tcl flow/common/eco.tcl flow/common/repair.tcl $(BANK_LATE),$(BANK_SETTINGS))
+	$(call stamp,flow/dq_bank/swap.tcl flow/dq_bank/swap_list.tcl flow/common/route.tcl flow/common/eco.tcl flow/common/repair.tcl $(BANK_LATE),$(BANK_SETTINGS))
 
 $(BANK_STAGES)/8_3_swaps.txt: $(BANK_STAGES)/8_2_eco.odb $(BANK_STAMPS)/8_3_swaps
 	$(call bank_run,flow/dq_bank/swap.tcl,8_3_swaps)
 
 $(BANK_STAMPS)/9_final: FORCE
-	$(call stamp,flow/dq_bank/final.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
+	$(call stamp,flow/dq_bank/final.tcl flow/dq_bank/swap_list.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
 
 $(BANK_STAGES)/final.odb: $(BANK_STAGES)/8_2_eco.odb $(BANK_STAGES)/8_3_swaps.txt $(BANK_STAMPS)/9_final
 	$(call bank_run,flow/dq_bank/final.tcl,9_final)

@@ -3,6 +3,7 @@
 # ============================================================================
 source $::env(PROJECT_DIR)/flow/dq_bank/open.tcl
 source $::env(PROJECT_DIR)/flow/common/route.tcl
+source $::env(PROJECT_DIR)/flow/dq_bank/swap_list.tcl
 
 set ::clock_tree_built 1
 open_bank_stage 8_2_eco
@@ -12,27 +13,7 @@ open_bank_stage 8_2_eco
 # ----------------------------------------------------------------------------
 # The swap stage chose them on the extraction of the finished route. Each
 # keeps the cell's footprint and pins, so the route stands as it is.
-set db [ord::get_db]
-set block [ord::get_db_block]
-set channel [open $stage_dir/8_3_swaps.txt]
-set swaps 0
-while {[gets $channel line] >= 0} {
-  if {[llength $line] != 2} {
-    utl::error FLW 64 "unparsed line of 8_3_swaps.txt: $line"
-  }
-  lassign $line name master_name
-  set inst [$block findInst $name]
-  set master [$db findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL" ||
-      [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}] ne [regsub {_(L|R|SL)$} $master_name {}]} {
-    utl::error FLW 65 "8_3_swaps.txt names $name as $master_name, which is no threshold swap of the database"
-  }
-  if {![$inst swapMaster $master]} {
-    utl::error FLW 66 "$name could not take $master_name"
-  }
-  incr swaps
-}
-close $channel
+set swaps [apply_swap_list $stage_dir/8_3_swaps.txt]
 puts "figure final_vt_swaps $swaps"
 
 # ----------------------------------------------------------------------------
