@@ -45,8 +45,9 @@ Stage  Database     Work
                     setup at the top), with the design routed again on
                     its guides to no marker (at most 30 passes at the
                     top)
-8      8_3_swaps    Threshold swaps for setup, chosen on the extraction
-                    of the finished route (top)
+8      8_3_swaps    Threshold swaps for setup, launch and capture clocks
+                    and slew, chosen on the extraction of the finished
+                    route (top)
 9      final        The swaps applied (top), fill, final database, DEF,
                     netlist and SPEF
 10     views        Abstract and one timing view per corner (partition)
@@ -124,8 +125,13 @@ timing (make model-check). The top's swap stage then repairs the setup
 that the reroute left by threshold swaps alone on the extraction of the
 finished route, which keep every cell's footprint, pins and wires: the
 cells of paths within 10 ps go to SLVT, then the registers that still
-capture a failing path, and then, where hold allows, their clock leaf
-buffers to a slower threshold. It stops on any other change and on any net
+capture a failing path; then, until every path has 3 ps, the clock buffers
+nearest a failing path's launch register go to a faster threshold (the
+leaf, then the buffer that drives it) and the leaf of its capture register
+to a slower one, each kept only where the endpoint gains, the worst setup
+slack does not fall and the worst hold slack stays at the 12 ps margin or
+where it was; last, the driver of each pin over the slew limit goes to
+SLVT, kept where the violations fall. It stops on any other change and on any net
 that loses its wires, and writes the list of swaps, which the final stage
 applies before it writes the views and extracts, since a DEF written after
 an extraction lacked some of the router's shapes.
