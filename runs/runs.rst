@@ -23,7 +23,8 @@ straight after placement), n/a where the log was not kept. DRC gives the router'
 and the kit deck's violations in sign-off for routed runs. For the runs of
 clean_build.rst and release_build.rst the RTL column gives the commit that was built (the RTL is
 the frozen one). C-PL-E repeats C-PL-D after the flow was split at
-global placement and gained its checks, with the same figures.
+global placement and gained its checks, with the same figures. B-RT-AD's
+two final rows are its swap and final stages of ce49834 and of 03f4a6a.
 
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 Run       Level       RTL          Depth  Stage     WNS (ps)     TNS (ps)  Hold      Overflow  Cell area    DRC
@@ -95,6 +96,7 @@ B-RT-AB   dq_bank     ebe537f      32     final     -17.2        -353      +10.1
 B-RT-AC   dq_bank     ebe537f      32     8_route   n/a          n/a       n/a       n/a       6210         5,423 / not run
 B-RT-AD   dq_bank     ebe537f      32     8_2_eco   n/a          n/a       n/a       n/a       n/a          0 / see record
 B-RT-AD   dq_bank     ebe537f      32     final     -1.4         -1        +11.3     n/a       6278         0 / see record
+B-RT-AD   dq_bank     ebe537f      32     final     +4.0         0         +11.3     n/a       6278         0 / 0
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -120,4 +122,5 @@ The records that follow explain the runs that decided something.
   trees (B-RT-X to B-RT-AC), flat timing against sign-off's port
   references, the partition's stages in a clean clone, and the top's
   repair stage with setup repair and its final threshold swaps (B-RT-AD,
-  B-RT-AE): closure.rst
+  B-RT-AE), and the swap stage's launch clock and slew swaps (B-RT-AD
+  with 03f4a6a): closure.rst

@@ -18,32 +18,31 @@ report. runs/ holds the run table and the records of the runs that decided somet
 
 ## Status
 
-**The partition passes sign-off from a clean checkout; the top is not signed off, and release
-1.0 is not made.** The partition's run is C-RT-M (RTL of `db0e48b`): signoff gives SIGNOFF
-PASS on dq_cluster, with setup +20.3 ps at SS, hold +12.2 ps at FF, clock slew 53.4 ps, port
-skew 24.6 ps, a static drop of 0.496% and a clean route, DRC and LVS. That sign-off was run
-with `make signoff-cluster` in a clean clone of `fb99076` (pulled to `c618537` during the run,
-which changed only the stamp rule) placed beside the locked limits, with build/ holding
-C-RT-M's stage databases. Their repair stage and the stages after it were first run again with
-the files of `8f28d31`, and came out byte for byte equal to C-RT-M's (runs/closure.rst).
+**The partition and the top's full outline pass every sign-off check in clean clones;
+the ceded outline is not signed off, and release 1.0 is not made.** The partition's run is
+C-RT-M (RTL of `db0e48b`): signoff gives SIGNOFF PASS on dq_cluster, with setup +20.3 ps at
+SS, hold +12.2 ps at FF, clock slew 53.4 ps, port skew 24.6 ps, a static drop of 0.496% and a
+clean route, DRC and LVS. That sign-off was run with `make signoff-cluster` in a clean clone of
+`fb99076` (pulled to `c618537` during the run, which changed only the stamp rule) placed beside
+the locked limits, with build/ holding C-RT-M's stage databases. Their repair stage and the
+stages after it were first run again with the files of `8f28d31`, and came out byte for byte
+equal to C-RT-M's (runs/closure.rst).
 
 The top's run is B-RT-AD (RTL of `ebe537f`, on C-RT-M's views): B-RT-AB's route database taken
 through the repair stage of `8f28d31`, which repairs setup on the extracted route and hold
 into the partitions against the partition model's optimism, and rerouted to no marker in 15
-passes, then threshold swaps on the finished route. Its stages ran in the clean clone, whose
-content stamps match those of B-RT-AB's stages up to the route. Sign-off of its final database
-with the final stage of `bb06215` passed lock, size, design, structure, crossings, equivalence,
-bench, placement, coverage, grid, parasitics, corners, gate simulation, power, macros, clocks,
-static drop and mutants, and left setup at SS (-1.4 ps on one of 12,106 endpoints) and slew
-(two pins at 341 ps on the scan_mode port buffer's tree) open. It failed LVS (12 of the
-router's M2 shapes missing from the GDS) and routing (minimum area and corner spacing),
-because that final stage wrote its DEF after an extraction, which drops the router's patches.
-`ce49834` moves the swaps into a stage of their own and writes the final views before any
-extraction; sign-off of that final database, run for LVS, slack, slew and routing only
-(`signoff run --only`), passed LVS and gave the same setup and slew figures. The full sign-off
-of `ce49834`'s database, the flat timing and target scripts on it, the ceded outline (whose
-repair stage was killed by the kernel's out-of-memory killer in its sixteenth reroute pass)
-and the record remain. Every miss stands in signoff/pending with its run.
+passes, then the swap and final stages of `03f4a6a`, which take cells of failing paths,
+their registers, the clock buffer nearest the last failing path's launch register and one
+slew driver to another threshold on the finished route, with every footprint and wire kept.
+Its stages ran in a clean clone, whose content stamps match those of B-RT-AB's stages up to
+the route. Sign-off of its final database (`signoff run signoff/dq_bank.toml -j 4` in the
+clean clone of `03f4a6a`) passed every check: setup +4.0 ps at SS, hold +8.5 ps at FF, port
+skew 25.8 ps, clock slew 35.3 ps, worst slew 317.4 ps, a static drop of 1.208%, DRC, LVS and
+routing clean, 190.1 mW. It asked for the pending rows of the setup and slew misses, which it
+no longer found, to be removed, and for the record to be written; the rows are removed, and
+the record is open. The ceded outline's repair stage ran again from B-RT-AC's route (B-RT-AF)
+and rerouted to no marker in 28 passes; its final stage reads setup +3.9 ps and hold +6.6 ps,
+and its sign-off has not ended at this commit.
 
 The closure round (runs/closure.rst) has so far:
 
@@ -116,14 +115,17 @@ stage's extraction, setup went from -42.0 to +23.7 ps with 118 cells resized and
 swaps, 1,034 hold buffers were added, and the reroute ended with no marker after 15 passes;
 the finished route read -4.2 ps, and threshold swaps of 31 cells and 3 registers took it to
 -1.4 ps on one endpoint, whose path is SLVT throughout and passes a chain of seven buffers on
-the crossbar's select net.
+the crossbar's select net; the swap stage of `03f4a6a` then put the balance buffer before that
+path's launch register on SLVT, for +4.0 ps, and the scan_mode buffer that drove the two slew
+pins.
 B-RT-AC, the ceded outline on the flow of `04880a7`, reached global route with +10.2 ps of
 setup, +1.1 ps of hold and no overflow, and its route stage left 5,423 markers after three
 passes. Its repair stage on the flow of `8f28d31` (B-RT-AE) repaired setup to +25.0 ps and
 added 1,315 hold buffers, and its reroute stood at 28 markers in its sixteenth pass when the
-kernel killed it for memory, with sign-off runs beside it; the ceded outline has no final
-database.
-CI (`make ci`) passed on clean clones of `373b163` (29 minutes), `c4a0303` (40 minutes), `2e55f74` (35 minutes), `93f33e2` (27 minutes), `2d6d7a1` and `eabc141` (34 minutes each, side by side) `c618537` (35 minutes) and `5129940` (29 minutes)
+kernel killed it for memory, with sign-off runs beside it. Run again with no other reroute
+beside it (B-RT-AF), the reroute reached no marker in 28 passes, and the swap stage of
+`03f4a6a` took the finished route from -39.9 to +3.9 ps with 67 swaps (hold +6.6 ps).
+CI (`make ci`) passed on clean clones of `373b163` (29 minutes), `c4a0303` (40 minutes), `2e55f74` (35 minutes), `93f33e2` (27 minutes), `2d6d7a1` and `eabc141` (34 minutes each, side by side) `c618537` (35 minutes), `5129940` (29 minutes) and `02bb8bc` (39 minutes, beside two sign-off runs)
 with an empty HOME and other runs on the machine, as on `db0e48b` and `6ae6570` before. Yosys crashed while reading the RTL for
 signoff's mutants (malloc: unaligned tcache chunk) in one run on `3f02cd8` and in one on
 `a979b30`, whose RTL is that of the passing runs; a repeat of the check passed each time. The
@@ -137,9 +139,9 @@ power-only M8/M9 mesh, made by scripts/layout_picture.py from its 8_2_eco databa
 partitions' abstracts in the east column and the group-buffer macros in two columns at the
 west](doc/images/dq_bank_route.png)
 
-The same top with fill, from its final database of `bb06215`'s final stage: doc/images/dq_bank_final.png.
+The same top with fill, from its final database of `03f4a6a`'s final stage (make pictures-final; the picture is byte for byte that of `bb06215`'s final stage, since threshold swaps do not show): doc/images/dq_bank_final.png.
 
-Partition figures come from C-RT-M's sign-off run in the clean clone (RTL of `db0e48b`) and top figures from B-RT-AD's sign-off runs in the clean clones of `bb06215` (full run) and `ce49834` (LVS, slack, slew and routing only), or from B-RT-AB (working build) or the clean build of `d8a54f7` (B-RT-G), as named; B-RT-AC and B-RT-AE are the ceded outline.
+Partition figures come from C-RT-M's sign-off run in the clean clone (RTL of `db0e48b`) and top figures from B-RT-AD's sign-off run in the clean clone of `03f4a6a` (full run, 116 minutes at 4 jobs), or from its earlier runs with the final stages of `bb06215` and `ce49834`, from B-RT-AB (working build) or the clean build of `d8a54f7` (B-RT-G), as named; B-RT-AC, B-RT-AE and B-RT-AF are the ceded outline.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -148,26 +150,26 @@ Partition figures come from C-RT-M's sign-off run in the clean clone (RTL of `db
 | Rename-to-insert latency, idle | at most 8 cycles | 7 on the RTL; 7 on the final netlists of the full outline (B-RT-AD, C-RT-M), zero delay | bench `+test=workload`, `make targets`, `make latency` |
 | Partition setup at SS | 0 ps | +20.3 ps; TT and FF passing (C-RT-I: -209.1 ps) | C-RT-M, signoff |
 | Partition hold | 0 ps | +12.2 ps at FF, +19.2 ps at TT, +25.9 ps at SS (C-RT-I: -25.8 ps at FF) | C-RT-M, signoff |
-| Top setup at SS | 0 ps | -1.4 ps (1 of 12,106 endpoints, steering to crossbar); TT and FF passing (B-RT-AB: -17.2 ps; B-RT-G: -213.3 ps) | B-RT-AD, signoff |
-| Top hold | 0 ps | +8.5 ps at FF; SS and TT passing (B-RT-AB: +8.5 ps; B-RT-G: -7.1 ps at FF) | B-RT-AD, signoff |
-| Port skew | at most 62.5 ps | partition 24.6 ps at SS (C-RT-M); top 24.7 ps at SS (B-RT-AB) | signoff clocks |
-| Clock slew at TT | at most 60 ps | partition 53.4 ps (C-RT-M; C-RT-L 135.5 ps on 8 pins); top 36.0 ps (B-RT-AB; B-RT-G 82.0 ps on 72 pins) | signoff clocks |
+| Top setup at SS | 0 ps | +4.0 ps (steering to crossbar); +205.4 ps at TT, +300.2 ps at FF; shift passing (swap stage of `ce49834`: -1.4 ps; B-RT-AB: -17.2 ps; B-RT-G: -213.3 ps) | B-RT-AD with `03f4a6a`, signoff |
+| Top hold | 0 ps | +8.5 ps at FF, +17.3 ps at TT, +28.4 ps at SS (B-RT-AB: +8.5 ps; B-RT-G: -7.1 ps at FF) | B-RT-AD with `03f4a6a`, signoff |
+| Port skew | at most 62.5 ps | partition 24.6 ps at SS (C-RT-M); top 25.8 ps at SS (B-RT-AD with `03f4a6a`) | signoff clocks |
+| Clock slew at TT | at most 60 ps | partition 53.4 ps (C-RT-M; C-RT-L 135.5 ps on 8 pins); top 35.3 ps (B-RT-AD with `03f4a6a`; B-RT-G 82.0 ps on 72 pins) | signoff clocks |
 | Global route overflow | 0 | 0 at both levels (B-RT-AB and B-RT-AC at the top) | flow logs |
-| Router markers | 0 | 0 partition after 17 passes of the repair stage's reroute (C-RT-M; its route stage left 1 after 25); top 1,203 after seven passes (B-RT-G), 2,359 after seven (B-RT-L, on C-RT-L's views), 32,805 after three (B-RT-U, stopped), 1,620 after six (B-RT-X, stopped); 0 after 17 passes of the repair stage's reroute (B-RT-AB), 0 after 15 (B-RT-AD) | flow logs |
-| DRC (kit deck) | 0 | 0 partition (C-RT-M); 0 top (B-RT-AB, on 157 of 782 windows; B-RT-G 93) | signoff drc |
-| LVS | matched | partition passes (C-RT-M); top passes (B-RT-AD with the final stage of `ce49834`; with that of `bb06215` 12 router shapes were missing from the GDS; B-RT-G 114 shorts) | signoff lvs |
-| Flat timing across the hierarchy | as the levels | setup -1.4 ps at SS (the top's endpoint), crossing paths +28.4 ps; hold +8.5 ps at FF, crossing +14.2 ps; both modes (B-RT-AD with C-RT-M; B-RT-AB: crossing hold -5.2 ps) | `make flat-timing` |
-| SLVT share | at most 35% | 4.5% partition (C-RT-M); 12.0% top (B-RT-AD final stage; B-RT-AB 12.1%); 1.3% top, 0.4% whole block (B-RT-G) | flow figures, `make targets` |
+| Router markers | 0 | 0 partition after 17 passes of the repair stage's reroute (C-RT-M; its route stage left 1 after 25); top 1,203 after seven passes (B-RT-G), 2,359 after seven (B-RT-L, on C-RT-L's views), 32,805 after three (B-RT-U, stopped), 1,620 after six (B-RT-X, stopped); 0 after 17 passes of the repair stage's reroute (B-RT-AB), 0 after 15 (B-RT-AD); ceded 0 after 28 (B-RT-AF; B-RT-AE killed for memory at 28) | flow logs |
+| DRC (kit deck) | 0 | 0 partition (C-RT-M); 0 top (B-RT-AD with `03f4a6a`, on 157 of 782 windows; B-RT-G 93) | signoff drc |
+| LVS | matched | partition passes (C-RT-M); top passes (B-RT-AD with the final stages of `ce49834` and `03f4a6a`; with that of `bb06215` 12 router shapes were missing from the GDS; B-RT-G 114 shorts) | signoff lvs |
+| Flat timing across the hierarchy | as the levels | setup +4.0 ps at SS (the top's endpoint), crossing paths +28.4 ps; hold +8.5 ps at FF, crossing +14.2 ps; both modes pass (B-RT-AD with `03f4a6a` and C-RT-M; swap stage of `ce49834`: -1.4 ps; B-RT-AB: crossing hold -5.2 ps) | `make flat-timing` |
+| SLVT share | at most 35% | 4.5% partition (C-RT-M); 12.0% top (B-RT-AD final stage; B-RT-AB 12.1%); ceded 10.6% (B-RT-AF); 1.3% top, 0.4% whole block (B-RT-G) | flow figures, `make targets` |
 | Partition starting utilization | 50% | 50.0% | `make targets` |
 | Channels between partitions | at most 12 um | 9.72 um | `make targets` |
 | Layers | partition M1-M6, top M1-M7 | as required; nothing routed on M8 or M9 | signoff routing |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.496% VDD, 0.47% VSS (C-RT-M; C-RT-L 0.724%); top 1.208% VDD, 1.199% VSS (B-RT-AB); 1.67% together on C-RT-I's views (B-RT-G) | signoff ir, `make targets` |
-| Power at TT on the workload | none set | 31.4 mW partition (22.7 mW macros, C-RT-M); 190.0 mW top with the partitions (173.9 mW macros, B-RT-AB) | signoff power |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.496% VDD, 0.47% VSS (C-RT-M; C-RT-L 0.724%); top 1.208% VDD, 1.200% VSS (B-RT-AD with `03f4a6a`; B-RT-AB 1.208%); 1.67% together on C-RT-I's views (B-RT-G) | signoff ir, `make targets` |
+| Power at TT on the workload | none set | 31.4 mW partition (22.7 mW macros, C-RT-M); 190.1 mW top with the partitions (173.9 mW macros, B-RT-AD with `03f4a6a`) | signoff power |
 | Scan chains | 21, every scan flop on one | 21 of 21 shift (13,503 flops, B-RT-AD and C-RT-M) | `make scan-sim` |
 | Code coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage check |
 | Mutants | 85% all, 70% control | top 93.3% and 95% (RTL of `ebe537f`); partition 96.7% and 80% with its own bench (C-RT-M) | signoff mutants |
 | Die, full outline | at most 75,332 um2 | 336.15 x 224.10 um (75,331 um2) | B-RT-G |
-| Die, ceded outline | north 8% ceded | 336.15 x 206.172 um (69,305 um2), pins equal to the full outline's; global route +10.2 ps, +1.1 ps hold at FF (B-RT-AC); repair stage's reroute killed for memory at 28 markers (B-RT-AE), no final database | B-RT-J floorplan, B-RT-V pin stage, `make bank-compare-pins`, B-RT-AC and B-RT-AE flow logs |
+| Die, ceded outline | north 8% ceded | 336.15 x 206.172 um (69,305 um2); pins equal to the full outline's on the final databases; final stage setup +3.9 ps, hold +6.6 ps, no router marker (B-RT-AF); sign-off not ended at this commit | B-RT-J floorplan, `make bank-compare-pins` on B-RT-AD and B-RT-AF, B-RT-AF flow logs |
 | Partition model against flat timing | within a few ps | up to 37.2 ps optimistic (slow setup, xbar_uop inputs; C-RT-I 47.2 ps) | `make model-check` on C-RT-M |
 | Partition cells | about 22,000 | 26,653 after synthesis (QUEUE_DEPTH 32), 23,498 logic cells in C-RT-L | C-RT-M, signoff size |
 | Top's own cells | 45,020 at RTL freeze (limit 90,000) | 39,623 logic cells, 45,008 after synthesis | B-RT-G, signoff size |
@@ -184,16 +186,19 @@ the full outline's files; `make signoff` from a clean checkout; the hand-off vie
 views`); the project's scripts (scan shift, flat timing, targets, pin comparison, model check,
 latency, sizing), each seen to fail on a bad input; the partition's sign-off in C-RT-M
 (SIGNOFF PASS, figures in runs/signoff.csv), repeated on clean clones of `373b163` and
-`fb99076` beside the locked limits; in B-RT-AD (clean clone), the top's route, hold, clock
-slew, port skew, static drop, power, macros, crossings, mutants, gate simulation and the scan
-shift of all 21 chains, and its LVS with the final stage of `ce49834`; CI.
+`fb99076` beside the locked limits; in B-RT-AD with the swap and final stages of `03f4a6a`
+(clean clone), every check of the top's sign-off (setup, hold, slew, clocks, route, DRC, LVS,
+static drop, power, macros, crossings, equivalence, gate simulation, mutants), flat timing in
+both modes and the target script; the ceded outline's repair stage, reroute to no marker and
+final database (B-RT-AF), with its pins equal to the full outline's; CI.
 
-Open: the top's setup at SS (-1.4 ps on one endpoint in B-RT-AD) and two slew pins on the
-scan_mode port buffer's tree (341 ps at SS); a full sign-off run of B-RT-AD's database from
-the final stage of `ce49834`, and then the record; flat timing and the target scripts on it;
-the partition's timing models, which read up to 37.2 ps optimistic against its flat timing
-(C-RT-M); the ceded outline's repair stage, final database and sign-off; the surviving mutants
-listed in signoff/pending; release 1.0.
+Open: runs/signoff.csv for the top (a run with `--record` of B-RT-AD's final database was
+started in the clean clone, beside the ceded outline's sign-off); the ceded outline's sign-off,
+flat timing, scan shift and latency (B-RT-AF); the scan shift and latency on the final netlist
+of `03f4a6a` (the figures in the table are from B-RT-AD's netlist of `bb06215`'s final stage,
+which differs only in threshold swaps); the partition's timing models, which read up to 37.2
+ps optimistic against its flat timing (C-RT-M); the views of the ceded outline; the surviving
+mutants listed in signoff/pending; release 1.0.
 signoff/pending lists each miss with its figure.
 
 ## Use
