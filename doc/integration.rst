@@ -28,8 +28,9 @@ Interface, and the design, floorplan and clocking in the Tsodilo-DQ
 Specification.
 
 Every measured figure in this document names its run: the partition's run
-C-RT-M, which passes sign-off, and the top's runs B-RT-AD and B-RT-AB (full
-outline), which do not (section 13), or the earlier clean build of d8a54f7
+C-RT-M and the top's run B-RT-AD (full outline, with the swap and final
+stages of 03f4a6a), which pass sign-off, the top's earlier run B-RT-AB,
+the ceded outline's run B-RT-AF, or the earlier clean build of d8a54f7
 (C-RT-I and B-RT-G).
 
 ====
@@ -286,7 +287,7 @@ supplies at the feed points, are listed in the following table.
 Level      Share  VDD                  VSS                  Run
 =========  =====  ===================  ===================  =========
 Partition  0.5%   0.496%               0.47%                C-RT-M
-Top        1.5%   1.208% (8.46 mV)     1.199%               B-RT-AB
+Top        1.5%   1.208% (8.46 mV)     1.200%               B-RT-AD
 Together   2.0%   1.70%                1.67%                both
 =========  =====  ===================  ===================  =========
 
@@ -316,16 +317,16 @@ Design                       Run                                     Latency
 ===========================  ======================================  =========
 RTL                          testbench, workload run, Verilator      7 cycles
 Full outline netlists        make latency, B-RT-AD and C-RT-M final  7 cycles
-Ceded outline netlists       not routed to the end                   n/a
+Ceded outline netlists       make latency, B-RT-AF and C-RT-M final  7 cycles
 ===========================  ======================================  =========
 
 The latency counts clk edges from the edge that accepts a group to the edge
 after which its last micro-op is on an insert link, as defined in the
 Tsodilo-DQ Interface, section 6. The bound is 8 cycles. In the full outline
-the first and the last micro-op of every group took 7 cycles. The count holds
-at 800 MHz only where the netlists meet timing, and the top's setup miss of
-section 13 (1.4 ps at SS on one endpoint) remains. B-RT-G's netlists, of the
-earlier RTL, also gave 7 cycles.
+the first and the last micro-op of every group took 7 cycles, on B-RT-AD's
+final netlist of 03f4a6a, whose timing meets sign-off at every corner, so
+the count holds at 800 MHz. B-RT-G's netlists, of the earlier RTL, also
+gave 7 cycles.
 
 ========
 Outlines
@@ -333,8 +334,7 @@ Outlines
 
 Two outlines of the top are delivered, because the growth of the load-store
 unit to the north is not settled. They are compared in the following table,
-in which the ceded column gives how that outline is defined, since it is not
-yet built.
+with the full outline's run B-RT-AD and the ceded outline's run B-RT-AF.
 
 ==========================  ====================================  ====================================
 Item                        Full                                  Ceded
@@ -346,15 +346,19 @@ North pins                  y = 224.016 to 224.100 um             y = 206.088 to
 Partitions and macros       placed as in the specification        same coordinates, same partition
                                                                   GDS, abstract and timing models
 Top's netlist               synthesized from the frozen RTL       the same synthesized netlist
-Top's cells, tree, route    built in B-RT-G                       placed, clocked and routed again
+Top's cells, tree, route    built in B-RT-AB, repaired in B-RT-AD  placed, clocked and routed again
+                                                                  (B-RT-AC), repaired in B-RT-AF
 Power mesh                  generated for 224.10 um               generated for 206.172 um, same
                                                                   feed points
-Status                      built, not signed off                 not built
+Setup at SS, hold at FF      +4.0 ps, +8.5 ps                      +3.9 ps, +8.4 ps
+Port skew, clock slew       25.8 ps, 35.3 ps                      32.3 ps, 43.2 ps
+Static drop, worst rail     1.208% (VDD)                          1.249% (VSS)
+Status                      SIGNOFF PASS (B-RT-AD)                SIGNOFF PASS (B-RT-AF)
 ==========================  ====================================  ====================================
 
-The timing, drop and latency figures of the ceded outline are its own once it
-is built, because its clock tree, buffers and routes are new. Every target of
-the block applies to both outlines.
+The timing, drop and latency figures of the ceded outline are its own,
+because its clock tree, buffers and routes are new. Every target of the
+block applies to both outlines, and both meet them.
 
 ==============
 Hand-off views
@@ -388,31 +392,28 @@ cluster-gds`` and ``make bank-gds`` build the partition and the full outline,
 ``make bank-gds BANK_OUTLINE=ceded`` builds the ceded outline from the full
 outline's frozen inputs, and ``make views`` then writes the views. ``make
 latency`` measures the latency of the full outline, and ``make latency
-LATENCY_REVISION=ceded`` that of the ceded one. No view set has yet been built
-from a clean checkout, and the figures of this document come from the
-databases of the clean build of d8a54f7.
+LATENCY_REVISION=ceded`` that of the ceded one. The three view sets were
+built by ``make views`` in a clean clone (the partition's with the files of
+fb99076, the top's with those of 03f4a6a), from the stage databases of
+C-RT-M, B-RT-AD and B-RT-AF that the clone's build folder held; no view set
+has been built from an empty build folder. Each outline's SPEF is the same
+file at the three corners, since the kit has one set of extraction rules.
 
 =================
 Known limitations
 =================
 
-The partition is signed off; the top is not. The misses on the pending list
-of sign-off that bear on integration are listed in the following table by
-their row.
+The partition and both outlines of the top are signed off. The rows on the
+pending list of sign-off that bear on integration are listed in the
+following table.
 
 ======================  =====================================================================
-Row                     Miss
+Row                     Limitation
 ======================  =====================================================================
-dq_bank:slack           Setup -1.4 ps at SS on one endpoint inside the top (steering to
-                        crossbar), B-RT-AD
-dq_bank:electrical      Two pins at 341 ps against the 320 ps slew limit at SS on the
-                        scan_mode port buffer's tree, B-RT-AD
-dq_bank:record          The top's figures are not recorded while it is open
-ceded_outline           The ceded outline has no final database (B-RT-AE stopped in its
-                        repair stage's reroute)
 model_check             The partition's timing models read up to 37.2 ps optimistic against
                         its own flat timing; the top repairs hold into the partitions with
-                        22 ps more uncertainty for this
+                        22 ps more uncertainty for this, and flat timing of the hierarchy
+                        meets every crossing
 credit_overreturn       An extra credit within capacity is flagged only once the scheduler
                         drains, so a scheduler that returns one credit too many can receive
                         one micro-op more than it holds in between

@@ -18,9 +18,8 @@ report. runs/ holds the run table and the records of the runs that decided somet
 
 ## Status
 
-**The partition and the top's full outline are signed off (SIGNOFF PASS, recorded in
-runs/signoff.csv) in clean clones; the ceded outline is not signed off at this commit, and
-release 1.0 is not made.** The partition's run is
+**The partition and both outlines of the top are signed off (SIGNOFF PASS, recorded in
+runs/signoff.csv) in clean clones; release 1.0 is not made.** The partition's run is
 C-RT-M (RTL of `db0e48b`): signoff gives SIGNOFF PASS on dq_cluster, with setup +20.3 ps at
 SS, hold +12.2 ps at FF, clock slew 53.4 ps, port skew 24.6 ps, a static drop of 0.496% and a
 clean route, DRC and LVS. That sign-off was run with `make signoff-cluster` in a clean clone of
@@ -44,9 +43,13 @@ no longer found, to be removed; with them removed, `signoff run signoff/dq_bank.
 -j 4` gave SIGNOFF PASS on dq_bank-full (116 minutes) and wrote the top's rows of
 runs/signoff.csv. The ceded outline's repair stage ran again from B-RT-AC's route (B-RT-AF)
 and rerouted to no marker in 28 passes; its final stage reads setup +3.9 ps and hold +6.6 ps.
-Its first sign-off run passed every check up to routing (setup, hold, slew, clocks, LVS,
-static drop, power, gate simulation) before it was stopped for a run with `--record`, which
-has not ended at this commit.
+`signoff run signoff/dq_bank.toml -D outline=ceded --record -j 8` in the clean clone of
+`02bb8bc` gave SIGNOFF PASS on dq_bank-ceded (61 minutes): setup +3.9 ps at SS, hold +8.4 ps
+at FF, port skew 32.3 ps, clock slew 43.2 ps, worst slew 317.5 ps, a static drop of 1.249%,
+DRC, LVS and routing clean, 190.5 mW; its pins compare equal to the full outline's
+(`make bank-compare-pins`), and the scan shift of all 21 chains and the idle latency of 7
+cycles pass on its final netlists. The figures of both outlines stand side by side in
+runs/closure.rst.
 
 The closure round (runs/closure.rst) has so far:
 
@@ -151,7 +154,7 @@ Partition figures come from C-RT-M's sign-off run in the clean clone (RTL of `db
 |---|---|---|---|
 | Rename throughput | 8.0 micro-ops per cycle | 8.000 | bench `+test=workload`, signoff bench check |
 | Insert throughput | 4.0 per cluster per cycle | 4.000 | bench `+test=workload` |
-| Rename-to-insert latency, idle | at most 8 cycles | 7 on the RTL; 7 on the final netlists of the full outline (B-RT-AD with `03f4a6a`, C-RT-M), zero delay | bench `+test=workload`, `make targets`, `make latency` |
+| Rename-to-insert latency, idle | at most 8 cycles | 7 on the RTL; 7 on the final netlists of both outlines (B-RT-AD with `03f4a6a` and B-RT-AF, each with C-RT-M), zero delay | bench `+test=workload`, `make targets`, `make latency` |
 | Partition setup at SS | 0 ps | +20.3 ps; TT and FF passing (C-RT-I: -209.1 ps) | C-RT-M, signoff |
 | Partition hold | 0 ps | +12.2 ps at FF, +19.2 ps at TT, +25.9 ps at SS (C-RT-I: -25.8 ps at FF) | C-RT-M, signoff |
 | Top setup at SS | 0 ps | +4.0 ps (steering to crossbar); +205.4 ps at TT, +300.2 ps at FF; shift passing (swap stage of `ce49834`: -1.4 ps; B-RT-AB: -17.2 ps; B-RT-G: -213.3 ps) | B-RT-AD with `03f4a6a`, signoff |
@@ -167,13 +170,13 @@ Partition figures come from C-RT-M's sign-off run in the clean clone (RTL of `db
 | Partition starting utilization | 50% | 50.0% | `make targets` |
 | Channels between partitions | at most 12 um | 9.72 um | `make targets` |
 | Layers | partition M1-M6, top M1-M7 | as required; nothing routed on M8 or M9 | signoff routing |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.496% VDD, 0.47% VSS (C-RT-M; C-RT-L 0.724%); top 1.208% VDD, 1.200% VSS (B-RT-AD with `03f4a6a`; B-RT-AB 1.208%); 1.67% together on C-RT-I's views (B-RT-G) | signoff ir, `make targets` |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | partition 0.496% VDD, 0.47% VSS (C-RT-M; C-RT-L 0.724%); top 1.208% VDD, 1.200% VSS (B-RT-AD with `03f4a6a`; B-RT-AB 1.208%), ceded 1.236% VDD, 1.249% VSS (B-RT-AF); 1.67% together on C-RT-I's views (B-RT-G) | signoff ir, `make targets` |
 | Power at TT on the workload | none set | 31.4 mW partition (22.7 mW macros, C-RT-M); 190.1 mW top with the partitions (173.9 mW macros, B-RT-AD with `03f4a6a`) | signoff power |
-| Scan chains | 21, every scan flop on one | 21 of 21 shift (13,503 flops, B-RT-AD with `03f4a6a` and C-RT-M) | `make scan-sim` |
+| Scan chains | 21, every scan flop on one | 21 of 21 shift (13,503 flops) in both outlines (B-RT-AD with `03f4a6a`, B-RT-AF, each with C-RT-M) | `make scan-sim` |
 | Code coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage check |
 | Mutants | 85% all, 70% control | top 93.3% and 95% (RTL of `ebe537f`); partition 96.7% and 80% with its own bench (C-RT-M) | signoff mutants |
 | Die, full outline | at most 75,332 um2 | 336.15 x 224.10 um (75,331 um2) | B-RT-G |
-| Die, ceded outline | north 8% ceded | 336.15 x 206.172 um (69,305 um2); pins equal to the full outline's on the final databases; final stage setup +3.9 ps, hold +6.6 ps, no router marker (B-RT-AF); sign-off not ended at this commit | B-RT-J floorplan, `make bank-compare-pins` on B-RT-AD and B-RT-AF, B-RT-AF flow logs |
+| Die, ceded outline | north 8% ceded | 336.15 x 206.172 um (69,305 um2); pins equal to the full outline's on the final databases; SIGNOFF PASS: setup +3.9 ps at SS, hold +8.4 ps at FF, port skew 32.3 ps, clock slew 43.2 ps, drop 1.249%, no router marker, DRC and LVS clean (B-RT-AF) | B-RT-J floorplan, `make bank-compare-pins` on B-RT-AD and B-RT-AF, B-RT-AF sign-off |
 | Partition model against flat timing | within a few ps | up to 37.2 ps optimistic (slow setup, xbar_uop inputs; C-RT-I 47.2 ps) | `make model-check` on C-RT-M |
 | Partition cells | about 22,000 | 26,653 after synthesis (QUEUE_DEPTH 32), 23,498 logic cells in C-RT-L | C-RT-M, signoff size |
 | Top's own cells | 45,020 at RTL freeze (limit 90,000) | 39,623 logic cells, 45,008 after synthesis | B-RT-G, signoff size |
@@ -194,13 +197,14 @@ latency, sizing), each seen to fail on a bad input; the partition's sign-off in 
 (clean clone), the top's sign-off (SIGNOFF PASS, figures in runs/signoff.csv) with every check (setup, hold, slew, clocks, route, DRC, LVS,
 static drop, power, macros, crossings, equivalence, gate simulation, mutants), flat timing in
 both modes, the target script, the scan shift of all 21 chains and the idle latency of 7
-cycles on its final netlist; the ceded outline's repair stage, reroute to no marker and
-final database (B-RT-AF), with its pins equal to the full outline's; CI.
+cycles on its final netlist; the ceded outline's sign-off (B-RT-AF, SIGNOFF PASS, figures in
+runs/signoff.csv), with its pins equal to the full outline's, the scan shift of all 21 chains
+and the idle latency of 7 cycles; the hand-off views of all three levels (`make views` in the
+clean clone); CI.
 
-Open: the ceded outline's sign-off, flat timing, scan shift and latency (B-RT-AF); the
-partition's timing models, which read up to 37.2 ps optimistic against its flat timing
-(C-RT-M); the views of the ceded outline; the surviving mutants listed in signoff/pending;
-release 1.0.
+Open: the partition's timing models, which read up to 37.2 ps optimistic against
+its flat timing (C-RT-M); the surviving mutants listed in signoff/pending; release 1.0
+(`signoff run --release` on each level and outline, and its record).
 signoff/pending lists each miss with its figure.
 
 ## Use
