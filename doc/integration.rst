@@ -419,8 +419,9 @@ credit_overreturn       An extra credit within capacity is flagged only once the
                         one micro-op more than it holds in between
 ======================  =====================================================================
 
-Flat timing across both levels (``make flat-timing``, B-RT-AD with C-RT-M,
-both modes) misses setup by 1.4 ps at SS on the same endpoint inside the
-top as sign-off. The paths that cross the partition boundary meet setup
-with 28.4 ps and hold with 14.2 ps to spare. The latency of section 10 was
-measured without delays, so it does not show the setup miss.
+Flat timing across both levels (``make flat-timing``, each outline with
+C-RT-M, both modes) meets setup and hold at the same figures as sign-off.
+The paths that cross the partition boundary meet setup with 28.4 ps (full)
+and 9.5 ps (ceded) and hold with 14.2 ps and 17.4 ps to spare. The latency
+of section 10 was measured without delays; the netlists it ran meet timing
+at every corner.

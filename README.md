@@ -165,7 +165,7 @@ Partition figures come from C-RT-M's sign-off run in the clean clone (RTL of `db
 | Router markers | 0 | 0 partition after 17 passes of the repair stage's reroute (C-RT-M; its route stage left 1 after 25); top 1,203 after seven passes (B-RT-G), 2,359 after seven (B-RT-L, on C-RT-L's views), 32,805 after three (B-RT-U, stopped), 1,620 after six (B-RT-X, stopped); 0 after 17 passes of the repair stage's reroute (B-RT-AB), 0 after 15 (B-RT-AD); ceded 0 after 28 (B-RT-AF; B-RT-AE killed for memory at 28) | flow logs |
 | DRC (kit deck) | 0 | 0 partition (C-RT-M); 0 top (B-RT-AD with `03f4a6a`, on 157 of 782 windows; B-RT-G 93) | signoff drc |
 | LVS | matched | partition passes (C-RT-M); top passes (B-RT-AD with the final stages of `ce49834` and `03f4a6a`; with that of `bb06215` 12 router shapes were missing from the GDS; B-RT-G 114 shorts) | signoff lvs |
-| Flat timing across the hierarchy | as the levels | setup +4.0 ps at SS (the top's endpoint), crossing paths +28.4 ps; hold +8.5 ps at FF, crossing +14.2 ps; both modes pass (B-RT-AD with `03f4a6a` and C-RT-M; swap stage of `ce49834`: -1.4 ps; B-RT-AB: crossing hold -5.2 ps) | `make flat-timing` |
+| Flat timing across the hierarchy | as the levels | full: setup +4.0 ps at SS (the top's endpoint), crossing paths +28.4 ps; hold +8.5 ps at FF, crossing +14.2 ps (B-RT-AD with `03f4a6a`); ceded: setup +3.9 ps, crossing +9.5 ps; hold +8.4 ps, crossing +17.4 ps (B-RT-AF); both modes pass, each with C-RT-M (swap stage of `ce49834`: -1.4 ps; B-RT-AB: crossing hold -5.2 ps) | `make flat-timing` |
 | SLVT share | at most 35% | 4.5% partition (C-RT-M); 12.0% top (B-RT-AD final stage; B-RT-AB 12.1%); ceded 10.6% (B-RT-AF); 1.3% top, 0.4% whole block (B-RT-G) | flow figures, `make targets` |
 | Partition starting utilization | 50% | 50.0% | `make targets` |
 | Channels between partitions | at most 12 um | 9.72 um | `make targets` |
@@ -198,8 +198,8 @@ latency, sizing), each seen to fail on a bad input; the partition's sign-off in 
 static drop, power, macros, crossings, equivalence, gate simulation, mutants), flat timing in
 both modes, the target script, the scan shift of all 21 chains and the idle latency of 7
 cycles on its final netlist; the ceded outline's sign-off (B-RT-AF, SIGNOFF PASS, figures in
-runs/signoff.csv), with its pins equal to the full outline's, the scan shift of all 21 chains
-and the idle latency of 7 cycles; the hand-off views of all three levels (`make views` in the
+runs/signoff.csv), with its pins equal to the full outline's, flat timing in both modes, the
+target script, the scan shift of all 21 chains and the idle latency of 7 cycles; the hand-off views of all three levels (`make views` in the
 clean clone); CI.
 
 Open: the partition's timing models, which read up to 37.2 ps optimistic against
