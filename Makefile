@@ -53,6 +53,10 @@ ci-cases: | ci-early
 # make -k); the signoff target then fails unless every status is 0, and a
 # status that is missing fails too.
 SIGNOFF_JOBS  ?= 8
+# Further options of every sign-off run of the three levels. The release is
+# made with the release bars and records the figures of that same run:
+#   make signoff SIGNOFF_FLAGS='--release --record'
+SIGNOFF_FLAGS ?=
 CEDED_SCRIPTS  = scan-sim-ceded flat-timing-ceded targets-ceded
 SIGNOFF_STEPS  = dq_cluster dq_bank dq_bank-ceded compare-pins model-check latency scan-sim flat-timing targets \
                  $(CEDED_SCRIPTS) latency-ceded views
@@ -69,18 +73,18 @@ signoff: signoff-cluster signoff-bank signoff-bank-ceded signoff-scripts
 signoff-cluster: cluster-gds cluster-views
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/dq_cluster.status
-	signoff run signoff/dq_cluster.toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_OUT)/dq_cluster.status
+	signoff run signoff/dq_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_OUT)/dq_cluster.status
 
 signoff-bank: bank-gds | signoff-cluster
 	rm -f $(SIGNOFF_OUT)/dq_bank.status
-	signoff run signoff/dq_bank.toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_OUT)/dq_bank.status
+	signoff run signoff/dq_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_OUT)/dq_bank.status
 
 # The ceded outline is a make of its own, since BANK_OUTLINE names the
 # stage folder of every top-level rule.
 signoff-bank-ceded: | signoff-bank
 	rm -f $(SIGNOFF_OUT)/dq_bank-ceded.status
 	$(MAKE) bank-gds BANK_OUTLINE=ceded && \
-	  signoff run signoff/dq_bank.toml -D outline=ceded -j $(SIGNOFF_JOBS); \
+	  signoff run signoff/dq_bank.toml -D outline=ceded -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	  echo $$? > $(SIGNOFF_OUT)/dq_bank-ceded.status
 
 signoff-scripts: | signoff-bank signoff-bank-ceded
