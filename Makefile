@@ -54,8 +54,9 @@ ci-cases: | ci-early
 # status that is missing fails too.
 SIGNOFF_JOBS  ?= 8
 # Further options of every sign-off run of the three levels. The release is
-# made with the release bars and records the figures of that same run:
-#   make signoff SIGNOFF_FLAGS='--release --record'
+# made with the release bars, which compare each level's figures with
+# runs/signoff.csv (signoff records only in a run of its own, --record):
+#   make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 CEDED_SCRIPTS  = scan-sim-ceded flat-timing-ceded targets-ceded
 SIGNOFF_STEPS  = dq_cluster dq_bank dq_bank-ceded compare-pins model-check latency scan-sim flat-timing targets \
