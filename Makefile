@@ -37,7 +37,7 @@ ci-early: cluster-place cluster-early-views
 
 # The project's own checks, each on its bad inputs.
 ci-cases: | ci-early
-	$(MAKE) bank-compare-pins-cases sizing-cases flat-reference-cases
+	$(MAKE) bank-compare-pins-cases sizing-cases flat-reference-cases model-calibrate-cases
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -22,8 +22,18 @@ set_case_analysis 0 [get_ports scan_mode]
 # ----------------------------------------------------------------------------
 # Drive and load are those of the partition's sign-off. Both sides see the
 # same driver, so that its slew into the partition is part of the figure.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# MODEL_CHECK_DRIVER and MODEL_CHECK_LOAD_FF set others, for a check of a
+# calibrated model away from the drive and load it was calibrated at.
+set model_check_driver BUFx2_ASAP7_75t_R
+set model_check_load   10
+if {[info exists ::env(MODEL_CHECK_DRIVER)]} {
+  set model_check_driver $::env(MODEL_CHECK_DRIVER)
+}
+if {[info exists ::env(MODEL_CHECK_LOAD_FF)]} {
+  set model_check_load $::env(MODEL_CHECK_LOAD_FF)
+}
+set_driving_cell -lib_cell $model_check_driver -pin Y [all_inputs]
+set_load $model_check_load [all_outputs]
 
 # ----------------------------------------------------------------------------
 # On-chip variation

@@ -9,24 +9,7 @@ if {$folder eq "" || ![string is double -strict $tolerance] || [llength $corners
   exit 2
 }
 
-# {check kind key} -> {slack other_end}
-proc read_figures {file} {
-  if {![file isfile $file] || [file size $file] == 0} {
-    error "missing or empty $file"
-  }
-  set figures {}
-  set channel [open $file]
-  while {[gets $channel line] >= 0} {
-    set fields [split $line "\t"]
-    if {[llength $fields] != 5} {
-      error "$file: unreadable line '$line'"
-    }
-    lassign $fields check kind key slack other
-    dict set figures [list $check $kind $key] [list $slack $other]
-  }
-  close $channel
-  return $figures
-}
+source [file join [file dirname [info script]] model_check_figures.tcl]
 
 # ----------------------------------------------------------------------------
 # Differences
