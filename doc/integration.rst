@@ -413,11 +413,27 @@ Row                     Limitation
 model_check             The partition's timing models read up to 37.2 ps optimistic against
                         its own flat timing; the top repairs hold into the partitions with
                         22 ps more uncertainty for this, and flat timing of the hierarchy
-                        meets every crossing
+                        meets every crossing. Calibrated models (make model-calibrate)
+                        agree with the flat timing within 5 ps on all but the two scan
+                        outputs at a held-out drive and load, but are not yet the views
+                        that the top is built and signed off with
 credit_overreturn       An extra credit within capacity is flagged only once the scheduler
                         drains, so a scheduler that returns one credit too many can receive
                         one micro-op more than it holds in between
 ======================  =====================================================================
+
+The top's own timing models (dq_bank_*.lib) are written against the
+partition's models, so the ports that reach a partition with no register of
+the top between carry the same optimism: the insert outputs ins_c*_valid,
+ins_c*_age and ins_c*_uop, whose registers are in the partitions, and the
+credit returns crd_c*_return, which the partitions' return counters take.
+In the model check of C-RT-M the partition's models read these pins'
+figures optimistic by 27.1 to 34.0 ps at SS and 16.1 to 19.7 ps at FF on
+the credit returns (setup and hold), and by 7.8 to 10.2 ps (setup) and 9.5
+to 16.3 ps (hold) at SS and 3.3 to 8.1 ps at FF on the insert outputs. A
+chip that times those ports against the top's models should hold that much
+margin until the views are rebuilt from calibrated partition models. Flat
+timing meets the port budgets at those ports in both outlines.
 
 Flat timing across both levels (``make flat-timing``, each outline with
 C-RT-M, both modes) meets setup and hold at the same figures as sign-off.
