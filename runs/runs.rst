@@ -123,4 +123,6 @@ The records that follow explain the runs that decided something.
   references, the partition's stages in a clean clone, and the top's
   repair stage with setup repair and its final threshold swaps (B-RT-AD,
   B-RT-AE), and the swap stage's launch clock and slew swaps (B-RT-AD
-  with 03f4a6a): closure.rst
+  with 03f4a6a), and the calibrated partition models: closure.rst
+* Release 1.0: the release runs of the three levels and the partition's
+  build from an empty build folder: release_1_0.rst
