@@ -346,11 +346,11 @@ North pins                  y = 224.016 to 224.100 um             y = 206.088 to
 Partitions and macros       placed as in the specification        same coordinates, same partition
                                                                   GDS, abstract and timing models
 Top's netlist               synthesized from the frozen RTL       the same synthesized netlist
-Top's cells, tree, route    built in B-RT-AB, repaired in B-RT-AD  placed, clocked and routed again
-                                                                  (B-RT-AC), repaired in B-RT-AF
+Top's cells, tree, route    built in B-RT-AB, repaired in         placed, clocked and routed again
+                            B-RT-AD                               (B-RT-AC), repaired in B-RT-AF
 Power mesh                  generated for 224.10 um               generated for 206.172 um, same
                                                                   feed points
-Setup at SS, hold at FF      +4.0 ps, +8.5 ps                      +3.9 ps, +8.4 ps
+Setup at SS, hold at FF     +4.0 ps, +8.5 ps                      +3.9 ps, +8.4 ps
 Port skew, clock slew       25.8 ps, 35.3 ps                      32.3 ps, 43.2 ps
 Static drop, worst rail     1.208% (VDD)                          1.249% (VSS)
 Status                      SIGNOFF PASS (B-RT-AD)                SIGNOFF PASS (B-RT-AF)
