@@ -25,7 +25,7 @@ the sign-off figures (runs/signoff.csv).
 
 ## Release 1.0
 
-**Release 1.0 is commit `ca227ad`, and all three levels are signed off under the release
+**Release 1.0 is commit `ca227ad` (tag v1.0), and all three levels are signed off under the release
 bars: SIGNOFF PASS with `--release` on dq_cluster, dq_bank-full and dq_bank-ceded** (signoff
 1.6d). It was made with `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7` in a clean clone
 of `ca227ad` with an empty HOME on 2026-12-27 (3 hours 11 minutes), whose build folder held the
