@@ -132,10 +132,15 @@ on the finished route.
 
 CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on clean clones of `02bb8bc`
 (39 minutes, beside two sign-off runs), `f271193` (37 minutes) and `26ef898` (51 minutes,
-beside the release run and a partition build). Yosys crashed while reading the RTL for
-signoff's mutants (malloc: unaligned tcache chunk) in one run on `3f02cd8` and in one on
-`a979b30`, whose RTL is that of the passing runs; a repeat passed each time. The crash is in
-the installed tool, and no workaround is applied.
+beside the release run and a partition build). The installed Yosys is not deterministic when it
+reads the RTL for signoff's mutants. It crashed there (malloc: unaligned tcache chunk) in one run
+on `3f02cd8` and in one on `a979b30`, and on a clean clone of `7e13a9f`, whose RTL is that of
+every passing run, it wrote a netlist in which the class counters of one partition instance
+(u_cluster3.u_enqueue.counter) were read differently: its log processes 4 of their 16 memory
+init ports and removes 72 more cells than a repeat on the same clone, and the mutants check's
+bench run with no mutant on then failed the bank order rule on cluster 3 only. The repeat of the
+check on that clone passed. The fault is in the installed tool; it shows as a failing check,
+and no workaround is applied, so a CI run can fail on it.
 
 ## Use
 
