@@ -136,10 +136,11 @@ beside the release run and a partition build). The installed Yosys is not determ
 reads the RTL for signoff's mutants. It crashed there (malloc: unaligned tcache chunk) in one run
 on `3f02cd8` and in one on `a979b30`, and on a clean clone of `7e13a9f`, whose RTL is that of
 every passing run, it wrote a netlist in which the class counters of one partition instance
-(u_cluster3.u_enqueue.counter) were read differently: its log processes 4 of their 16 memory
-init ports and removes 72 more cells than a repeat on the same clone, and the mutants check's
-bench run with no mutant on then failed the bank order rule on cluster 3 only. The repeat of the
-check on that clone passed. The fault is in the installed tool; it shows as a failing check,
+(u_cluster3.u_enqueue.counter) were read differently: its log names those counters on 4 lines
+against 16 in a repeat on the same clone (12 memory init ports whose address bits are trimmed
+are missing) and removes 72 more cells, and the mutants check's bench run with no mutant on
+then failed the bank order rule on cluster 3 only. A repeat of the mutants check on that clone
+passed. The fault is in the installed tool; it shows as a failing check,
 and no workaround is applied, so a CI run can fail on it.
 
 ## Use
