@@ -127,7 +127,7 @@ Build of the partition from an empty build folder
 To see whether make rebuilds the partition from committed files alone, a
 second clean clone of ca227ad, with an empty HOME and an empty build folder,
 ran ``make cluster-gds cluster-views`` (FLOW_THREADS 8, the default, as in
-C-RT-M's stamps) from 12:23, beside the release run. Each stage's database
+C-RT-M's stamps) from 12:22, beside the release run. Each stage's database
 was compared with C-RT-M's by sha256, as listed in the following table.
 
 ===========  ==========================================================
@@ -146,16 +146,20 @@ Stage        Against C-RT-M
              region of the database; the stage's log differs only in its
              run times and memory figures, and its figures and route
              guides are identical
-8_route      equal marker counts after each of the first 14 passes
-             (27,769, 10,328, 9,253, 1,307, 343, 145, 43, 26, 25, 25,
-             20, 19, 18 and 18); C-RT-M's route stage took 25 passes
+8_route      not identical as a file; its figures and the marker count
+             after each of its 25 passes are C-RT-M's (27,769, 10,328,
+             9,253, 1,307, 343, 145, 43, 26, 25, 25, 20, 19, 18, 18, 7,
+             6, 6, 6, 6, 2, 2, 1, 1, 1, 1), and the repair stage's
+             extraction of it (8_2_eco.spef) equals C-RT-M's byte for
+             byte but for its date line
 ===========  ==========================================================
 
-The route stage's fifteenth pass was running at 15:50, at about ten
-minutes a pass with the release run's steps beside it until 15:32, and the
-repair stage with its reroute, the final stage, the GDS and the views were
-still to come, so the build had not ended when this record was written.
-Whether it reproduces C-RT-M's GDS is therefore not known. The byte
-difference at 8_1_grt lies in the database, not in the guides that the
-router reads, and the router has so far found the same markers in every
-pass. The top's stages were not built from an empty folder.
+The route stage took 2 hours 19 minutes at eight threads (13:44 to
+16:04), with the release run's steps beside it until 15:32. The repair
+stage's reroute then found the same markers as C-RT-M's in its first two
+passes (27,852 and 10,408); it, the final stage, the GDS and the views were
+still running when this record was written (16:40), so whether the build
+reproduces C-RT-M's GDS is not known. The equal extraction shows that the
+routed wiring after the route stage is the same; the databases differ in
+bytes that no figure, guide or extracted wire shows. The top's stages were
+not built from an empty folder.
