@@ -133,8 +133,8 @@ on the finished route.
 ## CI
 
 CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on clean clones of `02bb8bc`
-(39 minutes, beside two sign-off runs), `f271193` (37 minutes) and `26ef898` (51 minutes,
-beside the release run and a partition build). The installed Yosys is not deterministic when it
+(39 minutes, beside two sign-off runs), `f271193` (37 minutes), `26ef898` (51 minutes,
+beside the release run and a partition build) and `1095e06` (26 minutes). The installed Yosys is not deterministic when it
 reads the RTL for signoff's mutants. It crashed there (malloc: unaligned tcache chunk) in one run
 on `3f02cd8` and in one on `a979b30`, and on a clean clone of `7e13a9f`, whose RTL is that of
 every passing run, it wrote a netlist in which the class counters of one partition instance
