@@ -152,14 +152,23 @@ Stage        Against C-RT-M
              6, 6, 6, 6, 2, 2, 1, 1, 1, 1), and the repair stage's
              extraction of it (8_2_eco.spef) equals C-RT-M's byte for
              byte but for its date line
+8_2_eco      not identical as a file; its reroute found C-RT-M's marker
+             count after each of its 17 passes (27,852 to 0)
+final        netlist (final.v) and DEF identical; the database not
+             identical as a file; SPEF identical but for its date line
+GDS          not identical as a file; strmcmp (KLayout) finds the layouts
+             identical, and with the dates of its library and structure
+             records set to zero the files are equal byte for byte
+views        abstract (LEF) and the slow, typical and fast timing models
+             identical
 ===========  ==========================================================
 
-The route stage took 2 hours 19 minutes at eight threads (13:44 to
-16:04), with the release run's steps beside it until 15:32. The repair
-stage's reroute then found the same markers as C-RT-M's in its first two
-passes (27,852 and 10,408); it, the final stage, the GDS and the views were
-still running when this record was written (16:40), so whether the build
-reproduces C-RT-M's GDS is not known. The equal extraction shows that the
-routed wiring after the route stage is the same; the databases differ in
-bytes that no figure, guide or extracted wire shows. The top's stages were
-not built from an empty folder.
+The build ended at 17:28 with exit status 0; its route stage took 2 hours
+19 minutes at eight threads (13:44 to 16:04), with the release run's steps
+beside it until 15:32. strmcmp reports nothing and exits 0 on the two
+partition GDS files, and prints 'Layouts differ' on a pair of different
+layouts (the partition's GDS against the ceded outline's). The partition
+therefore rebuilds from committed files alone to the layout, netlist,
+abstract and timing models that the release signed off; the databases
+differ in bytes that no figure, guide, extracted wire, netlist, DEF or
+layout shows. The top's stages were not built from an empty folder.

@@ -109,10 +109,9 @@ Open (the first three items stand on signoff/pending with their figures):
 - Bench and mutant limits: bench_guard_layout, model_free_list_bound, mutant_clock_gate,
   mutant_free_list, mutant_top_window (surviving mutants and cases the benches do not reach).
 - The release was not built from an empty build folder. The partition's stages, run from an
-  empty folder in a second clean clone of `ca227ad`, gave databases byte for byte equal to
-  C-RT-M's through the clock tree and the same extraction after the route, but had not reached
-  the GDS when the record was written (runs/release_1_0.rst, section 3); the top's stages were
-  not run from an empty folder.
+  empty folder in a second clean clone of `ca227ad`, gave the released partition's layout
+  (strmcmp: identical), final netlist, DEF, abstract and three timing models byte for byte
+  (runs/release_1_0.rst, section 3); the top's stages were not run from an empty folder.
 - The last endpoint of each outline (+4.0 and +3.9 ps) still passes a chain of seven buffers on
   the crossbar's select net; a tree there needs a new placement.
 
