@@ -156,9 +156,8 @@ Stage        Against C-RT-M
              count after each of its 17 passes (27,852 to 0)
 final        netlist (final.v) and DEF identical; the database not
              identical as a file; SPEF identical but for its date line
-GDS          not identical as a file; strmcmp (KLayout) finds the layouts
-             identical, and with the dates of its library and structure
-             records set to zero the files are equal byte for byte
+GDS          not identical as a file (a GDS file carries the dates it was
+             written); strmcmp (KLayout) finds the layouts identical
 views        abstract (LEF) and the slow, typical and fast timing models
              identical
 ===========  ==========================================================
