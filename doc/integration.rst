@@ -395,8 +395,11 @@ latency`` measures the latency of the full outline, and ``make latency
 LATENCY_REVISION=ceded`` that of the ceded one. The three view sets were
 built by ``make views`` in a clean clone (the partition's with the files of
 fb99076, the top's with those of 03f4a6a), from the stage databases of
-C-RT-M, B-RT-AD and B-RT-AF that the clone's build folder held; no view set
-has been built from an empty build folder. Each outline's SPEF is the same
+C-RT-M, B-RT-AD and B-RT-AF that the clone's build folder held. The
+partition's abstract and timing models were also built from an empty build
+folder in a clean clone of ca227ad, and came out byte for byte equal to the
+released ones (the release record, section 3); the top's views have not
+been built from an empty folder. Each outline's SPEF is the same
 file at the three corners, since the kit has one set of extraction rules.
 
 =================
