@@ -398,7 +398,7 @@ fb99076, the top's with those of 03f4a6a), from the stage databases of
 C-RT-M, B-RT-AD and B-RT-AF that the clone's build folder held. The
 partition's abstract and timing models were also built from an empty build
 folder in a clean clone of ca227ad, and came out byte for byte equal to the
-released ones (the release record, section 3); the top's views have not
+released ones (Tsodilo-DQ Release 1.0, section 3); the top's views have not
 been built from an empty folder. Each outline's SPEF is the same
 file at the three corners, since the kit has one set of extraction rules.
 

@@ -28,13 +28,13 @@ The release was built with::
 in a clean clone of ca227ad, with an empty HOME, started at 12:21 on
 2026-12-27. The clone's build folder held the stage databases of C-RT-M,
 B-RT-AD and B-RT-AF, made earlier with stage scripts whose content stamps
-equal those of ca227ad (runs/closure.rst gives where each stage ran). Every
-stage compares a stamp of its inputs' content (scripts without comment
-lines, RTL, constraints and settings), and no stamp differed, so no stage
-ran again: the log of the run has no stage command
-and no 'inputs changed' line. The run is therefore a sign-off of those
-databases from a clean checkout, not a build from an empty build folder;
-section 3 gives what a build of the partition from an empty folder gave.
+equal those of ca227ad (the Closure Round on Both Levels gives where each
+stage ran). Every stage compares a stamp of its inputs' content (scripts
+without comment lines, RTL, constraints and settings), and no stamp
+differed, so no stage ran again: the log of the run has no stage command and
+no 'inputs changed' line. The run is therefore a sign-off of those databases
+from a clean checkout, not a build from an empty build folder; section 3
+gives what a build of the partition from an empty folder gave.
 
 signoff records a run's figures only in a run of its own (--record with
 --release stops with 'CI and releases compare figures with the record;
@@ -107,19 +107,19 @@ the model check's status is not 0; every other step's status is 0.
 Verdict
 -------
 
-Each level and outline is signed off under the release bars: SIGNOFF PASS
-on dq_cluster, dq_bank-full and dq_bank-ceded with --release, with the
-pins of the ceded outline equal to the full outline's, flat timing met in
-both modes in both outlines, the scan shift of all 21 chains and an idle
-latency of 7 cycles on both outlines' final netlists. The release has one
-project check that fails, the partition's model check, whose row stands on
-the pending list: the timing models that the top was built and signed off
-with read up to 37.2 ps optimistic against the partition's flat timing.
-Flat timing of the whole hierarchy, which does not use those models, meets
-every crossing. Calibrated models that agree with the flat timing exist
-(make model-calibrate, runs/closure.rst) but are not yet the views that
-the top reads. The other pending rows are bench and mutant limits, listed
-in the README.
+Each level and outline is signed off under the release bars: SIGNOFF PASS on
+dq_cluster, dq_bank-full and dq_bank-ceded with --release, with the pins of
+the ceded outline equal to the full outline's, flat timing met in both modes
+in both outlines, the scan shift of all 21 chains and an idle latency of 7
+cycles on both outlines' final netlists. The release has one project check
+that fails, the partition's model check, whose row stands on the pending
+list: the timing models that the top was built and signed off with read up
+to 37.2 ps optimistic against the partition's flat timing. Flat timing of
+the whole hierarchy, which does not use those models, meets every crossing.
+Calibrated models that agree with the flat timing exist (make model-
+calibrate; Closure Round on Both Levels, Calibrated partition models) but
+are not yet the views that the top reads. The other pending rows are bench
+and mutant limits, listed in the README.
 
 Build of the partition from an empty build folder
 =================================================
