@@ -246,7 +246,9 @@ Access                                    Wait states
 ========================================  ====================================
 Read of ID or CTRL, write of ID           exactly 1
 Unmapped offset                           exactly 1, with apb_pslverr
-Other access while the core is in reset   exactly 1, with apb_pslverr
+Other access refused for a core reset     exactly 1, with apb_pslverr, or 2
+(section 9)                               when judged at the first pclk edge
+                                          after rst_n falls
 Other access (through the bridge)         2 to 6, or up to 12 behind a CTRL
                                           resend
 ========================================  ====================================
@@ -319,7 +321,9 @@ Resets
 ======
 
 Both resets are active low and asynchronous at the pins. Each is synchronized
-into its own domain, and every register behind it then resets synchronously.
+into its own domain and taken by a reset register of that domain at its first
+rising edge, and every register behind it then resets synchronously from that
+register at the next edge.
 Both clocks must run while either reset is asserted. Each reset must be held
 low for at least 32 clk cycles and at least 4 pclk cycles (40 ns). The resets
 can be asserted and released in any order and at any time relative to each
@@ -348,19 +352,26 @@ its bits). After the reset the pclk side sends CTRL (0x0000010F) to the core.
 Until it arrives the core keeps dispatching with its previous copy of CTRL.
 ERROR, UOPS_IN, INSERTS_OUT and the core domain are not affected.
 
-The pclk side sees the core reset from the instant rst_n falls until the
-second or third rising pclk edge after rst_n rises. An access judged in that
-interval that needs the core domain completes with apb_pslverr at 1 and
-apb_prdata 0 and has no effect, so a CTRL write then leaves CTRL unchanged.
-An access that was waiting for the core when rst_n fell completes the same
-way. Reads of ID and CTRL and writes of ID complete normally during a core
-reset. An access
-judged at the second or third pclk edge after rst_n rises can complete either
-way, and both outcomes are correct.
+The pclk side takes the core reset at the first rising pclk edge after rst_n
+falls and refuses accesses from the second until the third or fourth rising
+pclk edge after rst_n rises. An access judged in that interval that needs the
+core domain completes with apb_pslverr at 1 and apb_prdata 0 and has no
+effect, so a CTRL write then leaves CTRL unchanged. An access that is waiting
+for the core at the second pclk edge after rst_n falls completes at that edge
+in the same way. One whose answer from the core has arrived by the first edge
+completes normally, with its effect, because the core executed it before its
+reset. Reads of ID and CTRL and writes of ID complete normally during a core
+reset. An access judged at the fourth pclk edge after rst_n rises can complete
+either way, and both outcomes are correct.
+
+presetn stops the pclk side at the second rising pclk edge after it falls.
+The request to the core and the command it carries are loaded together, so
+that an access abandoned by presetn either reaches the core once with its own
+command or not at all, and no earlier command is executed again.
 
 An access may start in the first pclk cycle after presetn rises. It completes
-normally, after at most 16 wait states, because it waits for the APB reset
-synchronizer to release and then for the CTRL resend.
+normally, after at most 17 wait states, because it waits for the APB reset
+synchronizer and reset register to release and then for the CTRL resend.
 
 ==================
 Requests that meet
@@ -400,7 +411,7 @@ CTRL write while a group is partly sent  The unsent micro-ops are steered under 
                                          value, and the micro-ops already sent are unaffected
 APB access during rst_n                  ID and CTRL reads and ID writes complete normally.
                                          Other accesses complete with apb_pslverr and have
-                                         no effect
+                                         no effect, from the pclk edges of section 9
 APB access during presetn                No access completes
 Counter read while the counter counts    The value of one clk edge within the access
 Ties in steering and bank choice         Lowest cluster number and lowest bank number win

@@ -443,6 +443,19 @@ ins_c{k}_valid are ANDed at the top's ports with the output of the core reset
 synchronizer, and apb_pready with that of the APB one, so no port transfers
 while the logic behind it is in reset. Those gates are timed as reset paths.
 
+A synchronizer's output goes to no other logic than these gates and a reset
+register of its domain: core_reset on clk, and apb_reset and
+core_reset_on_pclk on pclk, the last from a third synchronizer of rst_n on
+pclk. Every other register and clock-gate enable takes its reset from these
+registers. The asynchronous assert then reaches one register of each domain,
+which changes at one edge for all the logic behind it. Where it reached that
+logic directly, it would arrive at each register through different paths, so
+that at the edge it met a register that the reset does not clear (APB state,
+CTRL, read data, the bridge's command) could take another branch than its
+neighbours. Each domain's logic therefore enters reset one edge after its
+synchronizer asserts, and leaves it one edge after the synchronizer releases.
+The reset registers are ordinary scan flops on the chains.
+
 The core reset reaches the rst_n pin of each partition through a register of
 the top placed next to the partition. Its output is ANDed with that of the
 synchronizer, so the pin falls at the instant the synchronizer asserts and
@@ -450,12 +463,12 @@ rises one edge after it releases. Inside the partition the pin drives one
 register alone (the partition's reset register), and every register and
 clock-gate enable of the partition takes that register's output, which gives
 the partition's reset net a whole cycle. A partition therefore enters reset one
-edge after its pin falls and leaves it one edge after its pin rises, two edges
-after the top's own logic. The top holds a copy of the partition's reset
+edge after its pin falls, with the top's own logic, and leaves it one edge
+after its pin rises, one edge after the top's own logic. The top holds a copy of the partition's reset
 register (clusters_running), and the rename port opens only once it is set, so
 no group is accepted while a partition is still in reset. clusters_running is
 set at the fourth clk edge after rst_n rises, and the CTRL resend, which starts
-only after two pclk edges, arrives later with the specified clocks, so the
+only after three pclk edges, arrives later with the specified clocks, so the
 resend decides when ren_ready first rises.
 
 At power-up the partition's reset register samples a known low at the
@@ -469,30 +482,34 @@ holds when rst_n falls during traffic, where a partition runs one more edge
 before its registers reset.
 
 The minimum length of each reset covers its own synchronizer, the reset
-pipeline behind it and the other domain's synchronizer. The paths are listed
-in the following table.
+registers and the first reset edge behind them, and the other domain's
+synchronizer. The paths are listed in the following table, in rising edges
+of the named clock after the pin falls.
 
 =========  ================================================  ============
-Reset      Path to clear                                     Cycles
+Reset      Path to clear                                     Edges
 =========  ================================================  ============
-rst_n      Core synchronizer, reset registers of the top     5 clk
+rst_n      Core synchronizer, reset registers of the top     2 clk
            and of the partition, first reset edge
-rst_n      Synchronizer on the pclk side, at worst           3 pclk
-presetn    APB synchronizer and first reset edge             3 pclk
-presetn    Synchronizer on the core side, at worst           3 clk
+rst_n      Synchronizer and reset register on the pclk       2 pclk
+           side, first reset edge
+presetn    APB synchronizer, reset register, first reset     2 pclk
+           edge
+presetn    Synchronizer on the core side (three edges at     4 clk
+           worst), first reset edge of the bridge
 =========  ================================================  ============
 
-The longest path is three pclk cycles (30 ns, or 24 clk cycles). Each reset
-must therefore be held for at least 32 clk cycles and 4 pclk cycles (40 ns),
-which covers every path with one pclk cycle of margin. Both clocks must run
+The longest path is two pclk cycles (20 ns, or 16 clk cycles). Each reset
+must be held for at least 32 clk cycles and 4 pclk cycles (40 ns), which
+covers every path with two pclk cycles of margin. Both clocks must run
 during a reset.
 
 All registers use synchronous resets, because no ASAP7 scan flop has an
-asynchronous reset. The two reset synchronizers are the exception. Every
+asynchronous reset. The three reset synchronizers are the exception. Every
 register group with an enable is clock gated by ICGx1 behind the wrapper
 dq_clock_gate, which the flow swaps for ICGx2 in LVT before the clock tree.
-Its enable is the functional enable ORed with the synchronized
-reset of its domain (inside a partition, the output of its reset register),
+Its enable is the functional enable ORed with the reset register of its
+domain (inside a partition, the partition's reset register),
 because a gated register otherwise misses its synchronous reset whenever its
 enable is low. Its test enable is scan_en.
 

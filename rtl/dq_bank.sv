@@ -56,6 +56,7 @@ module dq_bank (
   // ==========================================================================
   logic core_rst_n_sync;
   logic apb_rst_n_sync;
+  logic core_rst_n_on_pclk;
   logic core_reset;
   logic apb_reset;
   logic core_reset_on_pclk;
@@ -75,14 +76,9 @@ module dq_bank (
     .reset_n_out (apb_rst_n_sync)
   );
 
-  assign core_reset = !core_rst_n_sync;
-  assign apb_reset  = !apb_rst_n_sync;
-
-  // The pclk side sees the core reset from the instant rst_n falls, so that
-  // an access judged after that is refused at once. It releases two pclk
-  // edges after rst_n rises, when the core side is already out of reset.
-  logic core_rst_n_on_pclk;
-
+  // The pclk side takes the core reset from its own synchronizer, which
+  // releases two pclk edges after rst_n rises, when the core side is
+  // already out of reset.
   dq_reset_sync u_core_reset_on_pclk (
     .clk         (pclk),
     .reset_n_in  (rst_n),
@@ -90,14 +86,27 @@ module dq_bank (
     .reset_n_out (core_rst_n_on_pclk)
   );
 
-  assign core_reset_on_pclk = !core_rst_n_on_pclk;
+  // Reset registers. The synchronizers assert asynchronously, so their
+  // outputs only gate ports and feed these registers. Every other register
+  // and clock-gate enable of a domain takes its reset from the register of
+  // that domain, which changes at one edge for all of them; a register that
+  // a reset does not clear then never sees that reset's assertion at some
+  // of its inputs and not at others.
+  always_ff @(posedge clk) begin
+    core_reset <= !core_rst_n_sync;
+  end
+
+  always_ff @(posedge pclk) begin
+    apb_reset          <= !apb_rst_n_sync;
+    core_reset_on_pclk <= !core_rst_n_on_pclk;
+  end
 
   // The core side needs the APB reset only to clear its half of the bridge,
   // so a two-flop synchronizer that no reset clears is enough.
   dq_sync u_apb_reset_on_clk (
     .clk      (clk),
     .reset    (1'b0),
-    .data_in  (apb_reset),
+    .data_in  (!apb_rst_n_sync),
     .data_out (apb_reset_on_clk)
   );
 

@@ -29,13 +29,18 @@ module dq_bridge_apb (
     .data_out (acknowledge_seen)
   );
 
+  // One decision loads the command and raises the request, so that a
+  // request never goes out without its own command.
+  logic load;
+
   assign idle = !request && !acknowledge_seen;
   assign done = request && acknowledge_seen;
+  assign load = start && idle && !reset;
 
   always_ff @(posedge pclk) begin
     if (reset) begin
       request <= 1'b0;
-    end else if (start && idle) begin
+    end else if (load) begin
       request <= 1'b1;
     end else if (done) begin
       request <= 1'b0;
@@ -45,14 +50,13 @@ module dq_bridge_apb (
   // --------------------------------------------------------------------------
   // Held command
   // --------------------------------------------------------------------------
-  // The command has no reset and its gate leaves the reset out, so that a
+  // The command has no reset, and its gate opens only on a load, so that a
   // reset never changes it while the clk side may still be sampling it.
-  // start is low during either reset.
   logic command_clk;
 
   dq_clock_gate u_command_gate (
     .clk         (pclk),
-    .enable      (start && idle),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
