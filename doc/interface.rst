@@ -103,9 +103,10 @@ the previous edge and the core domain is out of reset and has received CTRL
 (section 9). An accepted group is never dropped, so the port needs no other
 flow control.
 
-A group reaches steering in the cycle after T0 when the group buffer and its
-read pipeline are empty and the head queue has room (bypass). Otherwise it is
-written into the group buffer and reaches steering two or more cycles later.
+A group reaches steering in the cycle after T0 when the group buffer holds no
+unread group and the head queue has a free entry after this edge's departure
+and the arrival of the previous read, which enters ahead of it (bypass).
+Otherwise it is written into the group buffer and reaches steering two or more cycles later.
 In both cases groups reach steering in the order they were accepted.
 
 =============================
@@ -216,7 +217,8 @@ completed.
 For inserts_per_cluster_cycle the backlog is built with groups of classes
 3, 0, 0, 0, 3, 0, 0, 0 while the testbench returns credits of class 0 only.
 When class 3 has no credits left and every enabled cluster has stopped taking
-micro-ops, rename stops, and the testbench returns the outstanding class 3
+micro-ops (it holds only class 3 entries, has no room and has no micro-op on
+its way), rename stops, and the testbench returns the outstanding class 3
 credits at four per cycle per cluster, then every new class 3 credit in the
 cycle its insert appears. For each enabled cluster the valid insert lanes of
 that cluster are counted in the first W cycles from the cycle of its first
@@ -384,8 +386,8 @@ address or resource in one cycle.
 Case                                     Outcome
 =======================================  ======================================================
 Group arrives while the group buffer     The group goes into the group buffer behind the
-or its read pipeline holds groups        others. Bypass is used only when both are empty and
-                                         the head queue has room, so groups stay in order
+or its read pipeline holds groups        others, and is bypassed only as section 3 states,
+                                         so groups stay in order
 Group buffer written and read in one     Never one word. A group written at an edge is read
 cycle                                    at a later edge, and the port is not ready when
                                          the buffer is full

@@ -115,9 +115,10 @@ The idle latency is seven edges, and the bound is eight.
 The group buffer is a FIFO of 128 groups. Lane i of every group is stored in
 macro i, and the count of each group is kept in flops. Steering takes its
 groups from a head queue of three group registers. The rename port writes a
-group straight into the head queue when the group buffer and its read pipeline
-are empty and the head queue has room. Otherwise the group is written into the
-macros. The group buffer reads one group per cycle into the head queue while
+group straight into the head queue when the group buffer holds no unread
+group and the head queue has a free entry after this edge's departure and the
+arrival of the previous read, which enters ahead of it (bypass). Otherwise the
+group is written into the macros. The group buffer reads one group per cycle into the head queue while
 the head queue has a free entry after this edge's departure and the arrival of
 the previous read. The macro
 registers the read address at one edge, and the head queue captures the data at
@@ -541,7 +542,7 @@ Top, pclk          68     1               68
 =================  =====  ==============  =================
 
 At 100 MHz the longest chain loads in about 12.4 us. The scan ports are on the
-south edge with 5 ns input and output delay in shift mode, half the period.
+south edge with 2 ns input and output delay in shift mode.
 In func mode scan_en and scan_mode are held at 0.
 
 =========
@@ -575,8 +576,8 @@ The ceded outline keeps the column, whose top edge lies 197.8 um above the
 south edge, with 8.2 um to spare below the new north edge. The logic region is what
 remains west of the column.
 
-The partitions form one column at the east edge, cluster 0 northmost, each 4
-um from the east edge for the port buffers. Inside, the input registers and
+The partitions form one column at the east edge, cluster 0 northmost, each
+15.2 um (the east strip) from the east edge for the port buffers. Inside, the input registers and
 free lists lie at the west, the queue and pick in the middle, and the four
 payload macros in one row in the eastern half with their pins facing west,
 separated by channels of 14 um so that their rows keep taps and the read path
@@ -636,7 +637,7 @@ Partition port budgets
 
 The partition's port budgets follow from the top's floorplan. The crossbar
 registers sit next to each partition's west edge, and the insert and credit
-pins of the top are 4 um east of the partition's east edge. Each budget is
+pins of the top are 15.2 um (the east strip) east of the partition's east edge. Each budget is
 the part of the 1250 ps cycle used outside the partition: the far register's
 clock-to-output or the top's external delay, the wire and buffers in the top,
 and 40 ps of clock skew between the top and the partition. The clock
