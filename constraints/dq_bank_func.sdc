@@ -94,16 +94,17 @@ set_output_delay {*}$apb_edge  -min 0    [get_ports {scan_out[20]}]
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$apb_edge  0 [get_ports presetn]
 
-# rst_n asserts asynchronously and reaches the registers and the ren_ready
-# and ins_ck_valid port gates through the synchronizer's clear. Bound it to
-# one core period.
+# rst_n asserts asynchronously and reaches the reset registers, the
+# partitions' reset gates and the ren_ready and ins_ck_valid port gates
+# through the synchronizers' clear. Bound it to one core period.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 
 # An asynchronous input has no reference edge for a hold check
 set_false_path -hold -from [get_ports rst_n]
 
-# presetn reaches the APB registers and the apb_pready gate through its own
-# synchronizer. Bound it to one APB period.
+# presetn reaches the APB reset register, the synchronizer on clk and the
+# apb_pready gate through its own synchronizer's clear. Bound it to one APB
+# period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 
 # An asynchronous input has no reference edge for a hold check

@@ -395,8 +395,8 @@ Registers and bridge   APB side 45 (read data, pready, pslverr, CTRL,      Addre
                        32-bit response, two toggles), synchronizers 4
 Reset synchronizers    Three asynchronous-clear synchronizers of 2 flops   The scan-mode bypass multiplexer and a tie cell
                        and the two-flop APB reset synchronizer on clk      of each asynchronous-clear synchronizer
-Top module's own       The partition release register                      Port gates of ren_ready, the insert valids and
-                                                                           apb_pready, the partition reset gates, ties
+Top module's own       The reset registers of both domains (3) and the     Port gates of ren_ready, the insert valids and
+                       partition release register                          apb_pready, the partition reset gates, ties
 =====================  ==================================================  ===================================================
 
 The input band at the west edge is a floorplan fence, not a unit of the RTL.

@@ -25,8 +25,8 @@ proc read_text {path} {
 # Units
 # ----------------------------------------------------------------------------
 # Every instance of the top's RTL maps to one unit by the first name of its
-# path, and the top module's own cells are the port gates and the partition
-# release registers.
+# path, and the top module's own cells are the port gates, the reset
+# registers and the partition release registers.
 set units {
   input      "Head queue"            {u_head_queue}
   buffer     "Group buffer"          {u_group_buffer}

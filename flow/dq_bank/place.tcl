@@ -27,8 +27,9 @@ buffer_ports -inputs -outputs
 insert_buffer -net scan_mode -buffer_cell BUFx4_ASAP7_75t_L \
   -buffer_name scan_mode_port_buffer -net_name scan_mode_buffered
 
-# ren_ready and every ins_ck_valid are ANDed with the core reset, whose net
-# also resets every core register. Before placement buffers that net, the
+# ren_ready and every ins_ck_valid are ANDed with the core reset
+# synchronizer's output, whose net also feeds the reset register and the
+# partitions' reset gates. Before placement buffers that net, the
 # port gates get a buffer of their own on it, so that their port budgets
 # are not spent in its tree. Each gate is found behind its port buffer, and
 # its reset input is the one with the most loads.
