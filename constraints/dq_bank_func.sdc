@@ -103,9 +103,9 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn reaches the APB reset register, the synchronizer on clk and the
-# apb_pready gate through its own synchronizer's clear. Bound it to one APB
-# period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+# apb_pready gate through its own synchronizer's clear. Bound it as rst_n,
+# so that the reset register takes it at a known pclk edge.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports presetn]
 
 # An asynchronous input has no reference edge for a hold check
 set_false_path -hold -from [get_ports presetn]

@@ -16,8 +16,8 @@ Results
 
 The plan was reviewed twice against the requirements, by working concrete
 cases through it. Only faults that could be shown with a failing case were
-kept. Rows DR1 to DR13 come from the first review and rows R1 to R4 from the
-second. Every fix is in the Tsodilo-DQ Specification, and no requirement was
+kept. Rows DR1 to DR13 come from the first review, rows R1 to R4 from the
+second and rows R5 to R7 from a review of the reset paths after release 1.0. Every fix is in the Tsodilo-DQ Specification, and no requirement was
 eased. The cases were worked at the planned depth of 48, and rows DR4 and R1
 give what changes at the depth of 32 taken after synthesis. Model tests and
 testbench runs (make bench, each named by its +test value) exist. Placed
@@ -175,3 +175,37 @@ The findings are listed in the following table.
        and drains at four per cycle
      - Model test_bank_spread_of_a_sparse_pattern,
        test_bank_start_uses_every_micro_op. Testbench rules (bank start)
+   * - R5
+     - rst_n falls 20 ps before the pclk edge at which a CTRL write of
+       0x103 over 0x10C completes. The synchronizer's assert reaches pslverr,
+       the access state and CTRL through different logic, so the write is
+       acknowledged while CTRL keeps 0x10C, or refused while CTRL loads 0x103.
+       presetn 20 ps before the edge that starts a transfer raises the
+       request while the command gate has closed, and the core executes the
+       previous command (a write of 1s to ERROR) again.
+     - high
+     - A reset register in each domain takes the synchronizer's output, and
+       every other register and clock-gate enable takes its reset from it.
+       The bridge loads its command and raises its request on one decision
+     - make reset-sweep on the top's netlist with delays. Testbench resets
+       and bridge (refusal edges)
+   * - R6
+     - A CTRL write is answered by the core just before rst_n falls, and the
+       answer reaches the pclk side at the first edge after the fall. The
+       access state takes the core reset ahead of the answer at the next
+       edge, so the write is refused after 3 or 4 wait states, where the
+       Interface promised completion and 1 or 2 wait states.
+     - medium
+     - Interface, sections 7 and 9 state completion by the edge at which
+       apb_pready is registered, and 1 to 4 wait states for a refused access
+     - Testbench bridge (an access judged in each pclk cycle around the
+       fall of rst_n)
+   * - R7
+     - presetn falls 1 ns before a pclk edge and reaches the reset register
+       through 1.5 ns of wiring, which the 10 ns bound allowed. The register
+       takes it an edge later than the Interface states, and apb_pready can
+       still be high at that edge.
+     - low
+     - presetn bounded to 1.25 ns, as rst_n. The Interface counts the edges
+       from the one that takes each reset, with that allowance
+     - Sign-off timing of both bounds. make reset-sweep

@@ -213,9 +213,9 @@ APB port
 The APB port is an APB3 slave at 12-bit byte addresses, with registers from
 0x000 to 0x014. Every access has at least one wait state, and the master must
 allow up to 17. The count for each access is given in the Tsodilo-DQ
-Interface, section 7. No access completes while presetn is asserted, and an
-access in flight when it falls is abandoned, so the APB master must be reset
-with presetn.
+Interface, section 7. No access completes from 1.25 ns after presetn falls
+until it rises, and an access in flight when it falls is abandoned, so the
+APB master must be reset with presetn.
 
 apb_pslverr is raised in the two cases listed in the following table. Neither
 access has an effect.
@@ -224,10 +224,10 @@ access has an effect.
 Access                                      Condition
 ==========================================  ===========================================
 Any access to 0x018 to 0xFFC                Always (unmapped offsets)
-STATUS, ERROR, UOPS_IN, INSERTS_OUT, and    From the second pclk edge after rst_n
-writes of CTRL                              falls until the third or fourth after
-                                            it rises (Tsodilo-DQ Interface,
-                                            section 9)
+STATUS, ERROR, UOPS_IN, INSERTS_OUT, and    From the second pclk edge after the
+writes of CTRL                              pclk side takes rst_n until the third
+                                            or fourth after rst_n rises
+                                            (Tsodilo-DQ Interface, section 9)
 ==========================================  ===========================================
 
 A CTRL write refused during a core reset leaves CTRL unchanged, and software

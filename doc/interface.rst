@@ -248,9 +248,9 @@ Access                                    Wait states
 ========================================  ====================================
 Read of ID or CTRL, write of ID           exactly 1
 Unmapped offset                           exactly 1, with apb_pslverr
-Other access refused for a core reset     exactly 1, with apb_pslverr, or 2
-(section 9)                               when judged at the first pclk edge
-                                          after rst_n falls
+Other access refused for a core reset     exactly 1, with apb_pslverr, when
+(section 9)                               judged during the refusal, or 2 to
+                                          4 when judged before it
 Other access (through the bridge)         2 to 6, or up to 12 behind a CTRL
                                           resend
 ========================================  ====================================
@@ -323,10 +323,12 @@ Resets
 ======
 
 Both resets are active low and asynchronous at the pins. Each is synchronized
-into its own domain and taken by a reset register of that domain at its first
-rising edge, and every register behind it then resets synchronously from that
-register at the next edge.
-Both clocks must run while either reset is asserted. Each reset must be held
+into its own domain and taken by a reset register of that domain, and every
+register behind it then resets synchronously from that register at the next
+edge. A reset register takes its reset at the first rising edge of its clock
+after the pin falls, or at the second when the pin falls less than 1.25 ns
+before the first, which is the constrained delay from either pin to the reset
+registers and port gates. Both clocks must run while either reset is asserted. Each reset must be held
 low for at least 32 clk cycles and at least 4 pclk cycles (40 ns). The resets
 can be asserted and released in any order and at any time relative to each
 other and to the clocks. When both are asserted together the block is in its
@@ -336,7 +338,7 @@ rst_n alone resets the whole core domain: the group buffer, the head queue,
 steering and its counts, the crossbar, the four partitions with their queues
 and credit counters, the core side of the bridge, STATUS, ERROR, UOPS_IN and
 INSERTS_OUT. Micro-ops in flight are lost, and the schedulers must be reset
-with the core. From the instant rst_n falls, ren_ready and every
+with the core. From 1.25 ns after rst_n falls, ren_ready and every
 ins_c{k}_valid are low, because the port gates follow the asynchronous assert
 of the core reset synchronizer. Credit returns are ignored while rst_n is low.
 After rst_n rises, the scheduler must return no credit before ren_ready first
@@ -347,27 +349,29 @@ automatically, and ren_ready stays low until that value has arrived and the
 partitions have left reset.
 
 presetn alone resets the APB register file. CTRL returns to 0x0000010F on the
-pclk side. While presetn is low apb_pready is low and no access completes. An
-access in flight when presetn falls is abandoned. Its effect on the core side
+pclk side. From 1.25 ns after presetn falls until it rises, apb_pready is low
+and no access completes. An access in flight when presetn falls is abandoned. Its effect on the core side
 is either complete or absent (a write of 1 to ERROR may already have cleared
 its bits). After the reset the pclk side sends CTRL (0x0000010F) to the core.
 Until it arrives the core keeps dispatching with its previous copy of CTRL.
 ERROR, UOPS_IN, INSERTS_OUT and the core domain are not affected.
 
-The pclk side takes the core reset at the first rising pclk edge after rst_n
-falls and refuses accesses from the second until the third or fourth rising
-pclk edge after rst_n rises. An access judged in that interval that needs the
-core domain completes with apb_pslverr at 1 and apb_prdata 0 and has no
-effect, so a CTRL write then leaves CTRL unchanged. An access that is waiting
-for the core at the second pclk edge after rst_n falls completes at that edge
-in the same way. One whose answer from the core has arrived by the first edge
-completes normally, with its effect, because the core executed it before its
-reset. Reads of ID and CTRL and writes of ID complete normally during a core
-reset. An access judged at the fourth pclk edge after rst_n rises can complete
-either way, and both outcomes are correct.
+Let P1 be the pclk edge at which the pclk side takes the core reset and P2
+the next. From P2 until the third or fourth rising pclk edge after rst_n
+rises, every access that needs the core domain completes with apb_pslverr at
+1 and apb_prdata 0 and has no effect, so a CTRL write then leaves CTRL
+unchanged. One judged at P2 or later has exactly 1 wait state. One judged
+before P2 completes normally if its apb_pready is registered at P1 or
+earlier, and otherwise completes at P2 with apb_pslverr, after 2, 3 or 4 wait
+states when judged at P1, one edge before or two edges before. The core may
+have executed such an access before its reset, but the reset clears what it
+changed, and the CTRL resend gives the core the unchanged CTRL. Reads of ID
+and CTRL and writes of ID complete normally during a core reset. An access
+judged at the fourth pclk edge after rst_n rises can complete either way, and
+both outcomes are correct.
 
-presetn stops the pclk side at the second rising pclk edge after it falls.
-The request to the core and the command it carries are loaded together, so
+The pclk side's registers are reset at the edge after the one that takes
+presetn. The request to the core and the command it carries are loaded together, so
 that an access abandoned by presetn either reaches the core once with its own
 command or not at all, and no earlier command is executed again.
 

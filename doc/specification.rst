@@ -442,14 +442,19 @@ Each reset pin enters a reset synchronizer (dq_reset_sync) that asserts
 asynchronously and releases after two edges of its clock. ren_ready and every
 ins_c{k}_valid are ANDed at the top's ports with the output of the core reset
 synchronizer, and apb_pready with that of the APB one, so no port transfers
-while the logic behind it is in reset. Those gates are timed as reset paths.
+while the logic behind it is in reset. Those gates are timed as reset paths,
+and the constraints bound the delay from either pin through its synchronizer
+to 1.25 ns.
 
-A synchronizer's output goes to no other logic than these gates and a reset
-register of its domain: core_reset on clk, and apb_reset and
-core_reset_on_pclk on pclk, the last from a third synchronizer of rst_n on
-pclk. Every other register and clock-gate enable takes its reset from these
-registers. The asynchronous assert then reaches one register of each domain,
-which changes at one edge for all the logic behind it. Where it reached that
+Beyond these gates, a synchronizer's output feeds only the reset register of
+its domain (core_reset on clk, and apb_reset and core_reset_on_pclk on pclk,
+the last from a third synchronizer of rst_n on pclk), the partitions' reset
+gates and the top's copy of their reset register, and for presetn the
+two-flop synchronizer that carries the APB reset to clk. Every other register
+and clock-gate enable takes its reset from the reset registers, and the
+bridge's core half also from that synchronizer's output. The asynchronous
+assert then reaches one register of each domain, which changes at one edge
+for all the logic behind it. Where it reached that
 logic directly, it would arrive at each register through different paths, so
 that at the edge it met a register that the reset does not clear (APB state,
 CTRL, read data, the bridge's command) could take another branch than its
@@ -457,18 +462,19 @@ neighbours. Each domain's logic therefore enters reset one edge after its
 synchronizer asserts, and leaves it one edge after the synchronizer releases.
 The reset registers are ordinary scan flops on the chains.
 
-The core reset reaches the rst_n pin of each partition through a register of
-the top placed next to the partition. Its output is ANDed with that of the
-synchronizer, so the pin falls at the instant the synchronizer asserts and
+The core reset reaches the rst_n pin of each partition through the top's
+partition release register, a register on the synchronizer's output, which
+synthesis merges into one for all four partitions. Its output is ANDed with
+that of the synchronizer, so the pin falls at the instant the synchronizer asserts and
 rises one edge after it releases. Inside the partition the pin drives one
 register alone (the partition's reset register), and every register and
 clock-gate enable of the partition takes that register's output, which gives
 the partition's reset net a whole cycle. A partition therefore enters reset one
 edge after its pin falls, with the top's own logic, and leaves it one edge
-after its pin rises, one edge after the top's own logic. The top holds a copy of the partition's reset
-register (clusters_running), and the rename port opens only once it is set, so
+after its pin rises, one edge after the top's own logic. The top holds a copy
+of the partition's reset register (clusters_running), and the rename port opens only once it is set, so
 no group is accepted while a partition is still in reset. clusters_running is
-set at the fourth clk edge after rst_n rises, and the CTRL resend, which starts
+set at the fourth or fifth clk edge after rst_n rises, and the CTRL resend, which starts
 only after three pclk edges, arrives later with the specified clocks, so the
 resend decides when ren_ready first rises.
 
@@ -512,7 +518,10 @@ dq_clock_gate, which the flow swaps for ICGx2 in LVT before the clock tree.
 Its enable is the functional enable ORed with the reset register of its
 domain (inside a partition, the partition's reset register),
 because a gated register otherwise misses its synchronous reset whenever its
-enable is low. Its test enable is scan_en.
+enable is low. The bridge's command and response registers are the exception:
+they have no reset, and their gates open only when the bridge loads them, so
+that a reset never changes a word that the other domain may be sampling. The
+test enable of every gate is scan_en.
 
 ==============
 Scan and modes
@@ -744,3 +753,13 @@ without a wrap. In a synthesis of the crossbar alone with the flow's ABC
 script, timed at the slow corner without wires, its worst path into the lane
 registers fell from 902.8 to 771.9 ps and the module from 5,833 to 4,267
 cells. The sizing table above is of the RTL of d8a54f7.
+
+A fourth change, after release 1.0, mends a fault found by review of the
+reset paths. The asynchronous assert of the reset synchronizers reached the
+data and clock-gate enables of registers that the reset does not clear (the
+APB access state, CTRL, read data and the bridge's request and command)
+through different logic, so that at an edge that met it they could take
+different branches. Each domain now takes its reset from a reset register
+(section 8), and the bridge loads its command and raises its request on one
+decision. The reset sweep on the top's netlist with delays (make reset-sweep)
+shows the fault on the RTL before the change and its absence after.
