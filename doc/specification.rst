@@ -395,8 +395,8 @@ Registers and bridge   APB side 45 (read data, pready, pslverr, CTRL,      Addre
                        32-bit response, two toggles), synchronizers 4
 Reset synchronizers    Three asynchronous-clear synchronizers of 2 flops   The scan-mode bypass multiplexer and a tie cell
                        and the two-flop APB reset synchronizer on clk      of each asynchronous-clear synchronizer
-Top module's own       The reset registers of both domains (3) and the     Port gates of ren_ready, the insert valids and
-                       partition release register                          apb_pready, the partition reset gates, ties
+Top module's own       The partition release register                      Port gates of ren_ready, the insert valids and
+                                                                           apb_pready, the partition reset gates, ties
 =====================  ==================================================  ===================================================
 
 The input band at the west edge is a floorplan fence, not a unit of the RTL.
@@ -408,6 +408,13 @@ level) and the 4 pending-accept bits of UOPS_IN.
 The RTL declares one partition release register for each partition, but
 synthesis merges the four identical registers into one, in the flat run as in
 the hierarchical one, so a single register drives all four reset gates.
+
+The reset registers of section 8 came after release 1.0 and are not in the
+tables above. make sizing on the RTL of 71dc29a counts 5 registers and 41
+cells among the top module's own (the three reset registers, the partition
+release register and the top's copy of the partitions' reset register), and
+the flat run of the same RTL gives 38,455 cells, against 45,020 at d8a54f7
+before the crossbar change noted under RTL Freeze.
 
 The locked setting of the top's cells is 90,000, twice the 45,020 cells at RTL
 freeze, so the flat run stands at 0.50 of it. Sign-off's size check allows
