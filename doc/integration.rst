@@ -212,7 +212,7 @@ APB port
 
 The APB port is an APB3 slave at 12-bit byte addresses, with registers from
 0x000 to 0x014. Every access has at least one wait state, and the master must
-allow up to 17. The count for each access is given in the Tsodilo-DQ
+allow up to 13. The count for each access is given in the Tsodilo-DQ
 Interface, section 7. No access completes from 1.25 ns after presetn falls
 until it rises, and an access in flight when it falls is abandoned, so the
 APB master must be reset with presetn.

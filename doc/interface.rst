@@ -251,8 +251,10 @@ Unmapped offset                           exactly 1, with apb_pslverr
 Other access refused for a core reset     exactly 1, with apb_pslverr, when
 (section 9)                               judged during the refusal, or 2 to
                                           4 when judged before it
-Other access (through the bridge)         2 to 6, or up to 12 behind a CTRL
-                                          resend
+Other access (through the bridge)         2 to 6, or up to 13 when judged at
+                                          one of the first eight pclk edges
+                                          after rst_n or presetn rises, behind
+                                          the CTRL resend
 ========================================  ====================================
 
 apb_paddr[1:0] are ignored. An offset from 0x018 to 0xFFC is unmapped. An
@@ -376,7 +378,7 @@ that an access abandoned by presetn either reaches the core once with its own
 command or not at all, and no earlier command is executed again.
 
 An access may start in the first pclk cycle after presetn rises. It completes
-normally, after at most 17 wait states, because it waits for the APB reset
+normally, after at most 13 wait states, because it waits for the APB reset
 synchronizer and reset register to release and then for the CTRL resend.
 
 ==================

@@ -26,9 +26,25 @@ module dq_apb_monitor
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int RESEND_SETTLE_EDGES = 20;
-  localparam int RECENT_RESET_EDGES  = 24;
-  localparam int WAIT_BOUND_FELL     = 24;
+  // ==========================================================================
+  // Rules
+  // ==========================================================================
+  // Edges are rising pclk edges numbered from 1, the first after a reset pin
+  // changes.
+  localparam int     RESEND_SETTLE_EDGES = 20;
+  localparam int     REFUSED_LAST_EDGE   = 3;
+  localparam int     EITHER_EDGE         = 4;
+  localparam int     APB_OPEN_EDGE       = 4;
+  localparam int     BRIDGE_WAITS_MIN    = 2;
+  localparam int     BRIDGE_WAITS_MAX    = 6;
+  localparam int     RELEASE_LAST_EDGE   = 8;
+  localparam int     RELEASE_WAITS_MAX   = 13;
+  localparam longint NEVER               = 64'd1 << 40;
+
+  // A bridge access judged at the port up to edge RELEASE_LAST_EDGE after the
+  // latest rise of rst_n or presetn can queue behind the CTRL resend. One
+  // started in the first pclk cycle after presetn rises is judged at edge 2
+  // or 3, so the same bound covers it.
 
   typedef enum logic [1:0] {
     LOCAL,
@@ -36,16 +52,35 @@ module dq_apb_monitor
     UNMAPPED
   } route_t;
 
+  typedef enum logic [1:0] {
+    NORMAL,
+    REFUSED,
+    EITHER
+  } verdict_t;
+
+  // One allowed completion: edge range and response
+  typedef struct {
+    bit     error;
+    longint first;
+    longint last;
+  } outcome_t;
+
   // --------------------------------------------------------------------------
   // CTRL as seen on the pclk side and in the core copy
   // --------------------------------------------------------------------------
   logic [31:0] ctrl_shadow;
   logic [31:0] core_values [$];
   bit          resend_pending;
-  int          edges_since_presetn;
-  int          edges_since_core;
   bit          armed;
   bit          trace;
+
+  // --------------------------------------------------------------------------
+  // Reset edges
+  // --------------------------------------------------------------------------
+  longint      edge_number;
+  longint      core_fall [$];
+  longint      core_rise [$];
+  longint      apb_rise;
 
   // --------------------------------------------------------------------------
   // Access in progress
@@ -57,10 +92,8 @@ module dq_apb_monitor
   bit          access_write;
   logic [31:0] access_data;
   route_t      access_route;
-  int          judge_edges_since_core;
-  int          start_edges_since_presetn;
-  int          start_edges_since_core;
-  bit          core_fell_after_judge;
+  longint      start_edge;
+  longint      judge_edge;
   bit          core_reset_since_start;
   int          waits;
   longint      start_accepted;
@@ -69,14 +102,15 @@ module dq_apb_monitor
   longint      peak_accepted;
   longint      peak_inserted;
   longint      peak_groups;
+  outcome_t    allowed [$];
 
   initial begin
     ctrl_shadow = CTRL_RESET;
     core_values.push_back(CTRL_RESET);
     update_possible();
     resend_pending = 1'b0;
-    edges_since_presetn = 1000;
-    edges_since_core = 1000;
+    edge_number = 0;
+    apb_rise = -NEVER;
     armed = 1'b0;
     in_access = 1'b0;
     trace = $test$plusargs("trace_apb");
@@ -124,9 +158,11 @@ module dq_apb_monitor
     return BRIDGE;
   endfunction
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Resets
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+  // Reset pins never change on a pclk edge in this bench, so the next edge
+  // is edge 1 of the change.
   always @(negedge presetn) begin
     armed = 1'b1;
     if (in_access) begin
@@ -137,31 +173,144 @@ module dq_apb_monitor
     resend_pending = 1'b1;
   end
 
-  realtime     core_fall_time = 0.0;
-  realtime     pclk_period = 10.0;
-  realtime     pclk_last = 0.0;
-
-  always @(posedge pclk) begin
-    if (pclk_last > 0.0) begin
-      pclk_period = $realtime - pclk_last;
-    end
-    pclk_last = $realtime;
+  always @(posedge presetn) begin
+    apb_rise = edge_number + 1;
   end
 
   always @(negedge rst_n) begin
-    core_fall_time = $realtime;
+    core_fall.push_back(edge_number + 1);
+    core_rise.push_back(NEVER);
+    if (core_fall.size() > 8) begin
+      void'(core_fall.pop_front());
+      void'(core_rise.pop_front());
+    end
     if (in_access) begin
       core_reset_since_start = 1'b1;
-      if (judged) begin
-        core_fell_after_judge = 1'b1;
-      end
     end
     settle_core();
   end
 
+  always @(posedge rst_n) begin
+    if (core_rise.size() > 0) begin
+      core_rise[core_rise.size() - 1] = edge_number + 1;
+    end
+  end
+
+  // Number of edge c, counting edge first as 1
+  function automatic longint edge_after(longint first, longint c);
+    return c - first + 1;
+  endfunction
+
   // --------------------------------------------------------------------------
+  // Core reset at a judge edge
+  // --------------------------------------------------------------------------
+  // Refused from edge 2 after rst_n falls to edge 3 after it rises, either
+  // way at edge 4, normal from edge 5.
+  function automatic verdict_t core_verdict(longint c);
+    int last;
+    last = -1;
+    foreach (core_fall[i]) begin
+      if (core_fall[i] < c) begin
+        last = i;
+      end
+    end
+    if (last < 0) begin
+      return NORMAL;
+    end
+    if (core_rise[last] == NEVER || edge_after(core_rise[last], c) <= REFUSED_LAST_EDGE) begin
+      return REFUSED;
+    end
+    if (edge_after(core_rise[last], c) == EITHER_EDGE) begin
+      return EITHER;
+    end
+    return NORMAL;
+  endfunction
+
+  // Edge 1 of the first rst_n fall at or after edge c
+  function automatic longint fall_from(longint c);
+    foreach (core_fall[i]) begin
+      if (core_fall[i] >= c) begin
+        return core_fall[i];
+      end
+    end
+    return NEVER;
+  endfunction
+
+  // Edge number of c after the latest rise of rst_n or presetn up to c
+  function automatic longint edge_after_release(longint c);
+    longint latest;
+    latest = (apb_rise <= c) ? apb_rise : -NEVER;
+    foreach (core_rise[i]) begin
+      if (core_rise[i] != NEVER && core_rise[i] <= c && core_rise[i] > latest) begin
+        latest = core_rise[i];
+      end
+    end
+    return edge_after(latest, c);
+  endfunction
+
+  function automatic void allow(bit error, longint first, longint last);
+    outcome_t outcome;
+    outcome.error = error;
+    outcome.first = first;
+    outcome.last = last;
+    allowed.push_back(outcome);
+  endfunction
+
+  // Outcomes of the access if the pclk side judges it at edge c. Until the
+  // APB reset register releases, the pclk side judges nothing, so an access
+  // judged at the port before then is judged at edge 4 after presetn rises,
+  // or edge 5.
+  function automatic void allow_from(longint c);
+    verdict_t verdict;
+    longint   fall;
+    longint   last;
+    if (access_route == LOCAL) begin
+      allow(1'b0, c + 1, c + 1);
+      return;
+    end
+    if (access_route == UNMAPPED) begin
+      allow(1'b1, c + 1, c + 1);
+      return;
+    end
+    verdict = core_verdict(c);
+    if (verdict != NORMAL) begin
+      allow(1'b1, c + 1, c + 1);
+    end
+    if (verdict == REFUSED) begin
+      return;
+    end
+
+    // Through the bridge, unless still waiting at edge 2 after rst_n falls
+    if (edge_after_release(judge_edge) <= RELEASE_LAST_EDGE) begin
+      last = judge_edge + RELEASE_WAITS_MAX;
+    end else begin
+      last = judge_edge + BRIDGE_WAITS_MAX;
+    end
+    fall = fall_from(c);
+    if (fall != NEVER) begin
+      if (last > fall + 1) begin
+        last = fall + 1;
+      end
+      allow(1'b1, fall + 2, fall + 2);
+    end
+    if (last >= c + BRIDGE_WAITS_MIN) begin
+      allow(1'b0, c + BRIDGE_WAITS_MIN, last);
+    end
+  endfunction
+
+  function automatic string outcome_text(outcome_t outcome);
+    string text;
+    if (outcome.first == outcome.last) begin
+      text = $sformatf("%0d", outcome.first - judge_edge);
+    end else begin
+      text = $sformatf("%0d to %0d", outcome.first - judge_edge, outcome.last - judge_edge);
+    end
+    return $sformatf("%s after %s wait states", outcome.error ? "PSLVERR" : "normal", text);
+  endfunction
+
+  // ==========================================================================
   // Completion
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   function automatic void check_value();
     longint low;
     longint high;
@@ -226,117 +375,89 @@ module dq_apb_monitor
     endcase
   endfunction
 
-  function automatic void expect_error(int wait_limit, bit exact);
-    if (!pslverr) begin
-      fail($sformatf("APB access to 0x%03h completes without PSLVERR", access_offset));
-    end
-    if (prdata != 32'h0) begin
-      fail($sformatf("APB error response to 0x%03h with PRDATA 0x%08h", access_offset, prdata));
-    end
-    if (exact ? (waits != wait_limit) : (waits > wait_limit)) begin
-      fail($sformatf("APB error response to 0x%03h after %0d wait states", access_offset, waits));
-    end
-  endfunction
+  function automatic void complete();
+    longint first_judge;
+    longint late_judge;
+    bit     fits;
+    string  expected;
 
-  function automatic void expect_normal(int wait_low, int wait_high);
+    // Allowed outcomes
+    first_judge = judge_edge;
+    if (first_judge < apb_rise + APB_OPEN_EDGE - 1) begin
+      first_judge = apb_rise + APB_OPEN_EDGE - 1;
+    end
+    late_judge = judge_edge;
+    if (late_judge < apb_rise + APB_OPEN_EDGE) begin
+      late_judge = apb_rise + APB_OPEN_EDGE;
+    end
+    allowed.delete();
+    allow_from(first_judge);
+    if (late_judge != first_judge) begin
+      allow_from(late_judge);
+    end
+
+    if (trace) begin
+      $display("%0t apb %s 0x%03h data 0x%08h prdata 0x%08h pslverr %0d waits %0d, judged at edge %0d after rst_n falls, %0d after it rises, %0d after presetn rises",
+               $time, access_write ? "write" : "read", access_offset, access_data, prdata, pslverr,
+               waits, core_fall.size() > 0 ? edge_after(core_fall[$], judge_edge) : 0,
+               core_rise.size() > 0 && core_rise[$] != NEVER ? edge_after(core_rise[$], judge_edge) : 0,
+               edge_after(apb_rise, judge_edge));
+    end
+
+    fits = 1'b0;
+    expected = "";
+    foreach (allowed[i]) begin
+      if (allowed[i].error == pslverr && edge_number >= allowed[i].first && edge_number <= allowed[i].last) begin
+        fits = 1'b1;
+      end
+      expected = {expected, (i == 0) ? "" : " or ", outcome_text(allowed[i])};
+    end
+    if (!fits) begin
+      fail($sformatf("APB %s of 0x%03h completes %s after %0d wait states, allowed %s",
+                     access_write ? "write" : "read", access_offset,
+                     pslverr ? "with PSLVERR" : "normally", waits, expected));
+    end
+
+    // Response
     if (pslverr) begin
-      fail($sformatf("APB %s of 0x%03h completes with PSLVERR", access_write ? "write" : "read",
-                     access_offset));
-      return;
-    end
-    if (waits < wait_low || waits > wait_high) begin
-      fail($sformatf("APB %s of 0x%03h takes %0d wait states, allowed %0d to %0d",
-                     access_write ? "write" : "read", access_offset, waits, wait_low, wait_high));
-    end
-    if (access_write) begin
+      if (prdata != 32'h0) begin
+        fail($sformatf("APB error response to 0x%03h with PRDATA 0x%08h", access_offset, prdata));
+      end
+    end else if (access_write) begin
       if (prdata != 32'h0) begin
         fail($sformatf("APB write to 0x%03h returns PRDATA 0x%08h", access_offset, prdata));
       end
       if (access_offset == ADDR_CTRL) begin
         ctrl_shadow = access_data & CTRL_FIELDS;
-        resend_pending = 1'b0;
-        in_access = 1'b0;
-        settle_core();
       end
     end else begin
       check_value();
     end
-  endfunction
 
-  function automatic void complete();
-    int bound;
-    bit early;
-    if (trace) begin
-      $display("%0t apb %s 0x%03h data 0x%08h prdata 0x%08h pslverr %0d waits %0d judged %0d pclk edges after rst_n, rst_n fell %0.3f ns ago",
-               $time, access_write ? "write" : "read", access_offset, access_data, prdata, pslverr,
-               waits, judge_edges_since_core, $realtime - core_fall_time);
-    end
-    // Accesses that start while the APB reset synchronizer still holds the
-    // register file wait for it.
-    early = start_edges_since_presetn <= 3;
-    case (access_route)
-      LOCAL: begin
-        expect_normal(1, early ? 16 : 1);
-      end
-      UNMAPPED: begin
-        expect_error(early ? 16 : 1, !early);
-      end
-      default: begin
-        if (judge_edges_since_core <= 1) begin
-          expect_error(early ? 16 : 1, !early);
-        end else if (core_fell_after_judge &&
-                     ($realtime - core_fall_time > 3.0 * pclk_period || pslverr)) begin
-          // An answer already crossing back when rst_n falls can still
-          // complete normally within the synchronizer's three edges.
-          expect_error(WAIT_BOUND_FELL, 1'b0);
-        end else if (judge_edges_since_core <= 3 && pslverr) begin
-          expect_error(early ? 16 : 1, !early);
-        end else begin
-          bound = 6;
-          if (start_edges_since_core < RECENT_RESET_EDGES || judge_edges_since_core <= 3) begin
-            bound = 12;
-          end
-          if (start_edges_since_presetn < RECENT_RESET_EDGES) begin
-            bound = 16;
-          end
-          expect_normal(2, bound);
-          if (resend_pending && edges_since_presetn < 1000) begin
-            resend_pending = 1'b0;
-            settle_core();
-          end
-        end
-        if (access_write && access_offset == ADDR_CTRL && pslverr) begin
-          in_access = 1'b0;
-          settle_core();
-        end
-      end
-    endcase
+    // A bridge access that completes normally has followed the resend.
     in_access = 1'b0;
+    if (access_route == BRIDGE && !pslverr && resend_pending) begin
+      resend_pending = 1'b0;
+      settle_core();
+    end
+    if (access_write && access_offset == ADDR_CTRL) begin
+      settle_core();
+    end
   endfunction
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Every pclk edge
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   always @(posedge pclk) begin
+    edge_number++;
     if (!presetn) begin
-      edges_since_presetn = 0;
       in_access = 1'b0;
       if (armed && pready) begin
         fail("apb_pready high while presetn is low");
       end
-    end else begin
-      if (edges_since_presetn < 1000) begin
-        edges_since_presetn++;
-      end
-      if (resend_pending && edges_since_presetn >= RESEND_SETTLE_EDGES) begin
-        resend_pending = 1'b0;
-        settle_core();
-      end
-    end
-    if (!rst_n) begin
-      edges_since_core = 0;
-    end else if (edges_since_core < 1000) begin
-      edges_since_core++;
+    end else if (resend_pending && edge_after(apb_rise, edge_number) >= RESEND_SETTLE_EDGES) begin
+      resend_pending = 1'b0;
+      settle_core();
     end
     if (presetn && armed) begin
       if (psel && !penable) begin
@@ -347,9 +468,7 @@ module dq_apb_monitor
         access_write = pwrite;
         access_data = pwdata;
         access_route = route_of(access_offset, pwrite);
-        start_edges_since_presetn = edges_since_presetn;
-        start_edges_since_core = edges_since_core;
-        core_fell_after_judge = 1'b0;
+        start_edge = edge_number;
         core_reset_since_start = !rst_n;
         start_accepted = accepted_uops;
         start_inserted = inserted_uops;
@@ -364,7 +483,7 @@ module dq_apb_monitor
       end else if (psel && penable && in_access && !abandoned) begin
         if (!judged) begin
           judged = 1'b1;
-          judge_edges_since_core = rst_n ? edges_since_core : 0;
+          judge_edge = edge_number;
           if (pready) begin
             fail($sformatf("APB access to 0x%03h has no wait state", access_offset));
             complete();

@@ -74,6 +74,12 @@ module dq_bank_tb;
     cycle <= cycle + 1;
   end
 
+  longint          pclk_edges = 0;
+
+  always @(posedge pclk) begin
+    pclk_edges <= pclk_edges + 1;
+  end
+
   // ==========================================================================
   // Design and bench components
   // ==========================================================================
@@ -965,12 +971,68 @@ module dq_bank_tb;
     end
   endtask
 
+  // Moves to 2 to 4.5 ns after a rising pclk edge, off every clk edge
+  task automatic after_pclk_edge();
+    @(posedge pclk);
+    #(pclk_period * 0.2);
+    @(posedge clk);
+    random_phase();
+  endtask
+
+  // A reset of the minimum length falls 2 to 4.5 ns after a pclk edge, so
+  // that it rises between the fourth and fifth edges after it falls. A
+  // STATUS read or a CTRL write then has its setup phase at each pclk edge
+  // from edge 1 after rst_n falls to edge 11 after it rises, or from edge 1
+  // to edge 11 after presetn rises, so that the pclk side judges one at
+  // every edge of the core reset rules and behind the CTRL resend.
+  task automatic access_around_release(bit apb);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic        error;
+    bit          completed;
+    logic [31:0] previous;
+    bit          write;
+    note($sformatf("accesses around the release of %s", apb ? "presetn" : "rst_n"));
+    u_rename.set_random(100, 1, 8);
+    schedule_all(PROMPT, 0, 3);
+    previous = apb ? CTRL_RESET : 32'h0000_0109;
+    for (int offset = 0; offset <= (apb ? 10 : 14); offset++) begin
+      write_ctrl(32'h0000_0109);
+      write = offset % 2 == 1;
+      value = 32'h0000_0100 | 32'($urandom_range(15, 1));
+      step($urandom_range(40, 10));
+      after_pclk_edge();
+      fork
+        if (apb) begin
+          apb_reset(RESET_MIN_NS);
+        end else begin
+          core_reset(RESET_MIN_NS);
+        end
+        begin
+          if (apb) begin
+            @(posedge presetn);
+          end
+          pstep(offset);
+          u_apb.access(write, write ? ADDR_CTRL : ADDR_STATUS, value, data, error, completed);
+        end
+      join
+      recover($sformatf("access %0d cycles into %s", offset, apb ? "presetn" : "rst_n"));
+      if (write) begin
+        expect_read(ADDR_CTRL, (completed && !error) ? value : previous,
+                    $sformatf("CTRL after a write %0d cycles into %s", offset, apb ? "presetn" : "rst_n"));
+      end
+    end
+    write_ctrl(CTRL_RESET);
+  endtask
+
   task automatic test_resets();
     core_reset_offsets();
     apb_reset_alone();
     access_during_resets();
     minimum_resets();
     access_behind_resend();
+    access_around_release(1'b0);
+    access_around_release(1'b1);
   endtask
 
   // ==========================================================================
@@ -985,6 +1047,144 @@ module dq_bank_tb;
       1: u_apb.access(1'b0, ADDR_UOPS_IN, 32'h0, data, error, completed);
       default: u_apb.access(1'b1, ADDR_ERROR, 32'h0000_FFFF, data, error, completed);
     endcase
+  endtask
+
+  // Waits into the pclk cycle after edge offset of the next access, where
+  // the setup edge is offset 0 and offset -1 is the cycle in which psel
+  // rises. A reset started there changes 2 to 4.5 ns after the edge, off
+  // every clk edge.
+  task automatic after_setup_edge(int offset);
+    @(posedge apb_psel);
+    if (offset >= 0) begin
+      repeat (offset + 1) begin
+        @(posedge pclk);
+      end
+    end
+    #(pclk_period * 0.2);
+    @(posedge clk);
+    random_phase();
+  endtask
+
+  // Pclk edges from the setup phase of the next access to its pready
+  task automatic time_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                             output int span);
+    logic [31:0] data;
+    logic        error;
+    bit          completed;
+    longint      setup_edge;
+    fork
+      u_apb.access(write, address, value, data, error, completed);
+      begin
+        @(posedge apb_psel);
+        @(negedge pclk);
+        setup_edge = pclk_edges;
+      end
+    join
+    if (!completed || error) begin
+      fail($sformatf("undisturbed access to 0x%03h fails", address));
+    end
+    span = int'(pclk_edges - setup_edge);
+  endtask
+
+  // CTRL goes from 0x10C to 0x103 while rst_n falls in each pclk cycle from
+  // the setup phase to two cycles after the edge at which the write
+  // completes undisturbed. The response, the CTRL read back and the clusters
+  // that receive micro-ops after the resend must tell the same outcome.
+  task automatic ctrl_write_against_core_reset();
+    logic [31:0] data;
+    logic        error;
+    bit          completed;
+    int          span;
+    int          outcomes [2];
+    logic [31:0] expected;
+    note("CTRL write against rst_n");
+    u_rename.set_random(100, 1, 8);
+    schedule_all(PROMPT, 0, 2);
+    write_ctrl(32'h0000_010C);
+    time_access(1'b1, ADDR_CTRL, 32'h0000_0103, span);
+    write_ctrl(32'h0000_010C);
+    outcomes = '{0, 0};
+    reset_noise(1'b1);
+    for (int offset = -1; offset <= span + 2; offset++) begin
+      step($urandom_range(40, 10));
+      fork
+        u_apb.access(1'b1, ADDR_CTRL, 32'h0000_0103, data, error, completed);
+        begin
+          after_setup_edge(offset);
+          core_reset(RESET_MIN_NS + real'($urandom_range(200)) / 10.0);
+        end
+      join
+      if (!completed) begin
+        fail($sformatf("CTRL write against rst_n in setup cycle %0d never completes", offset));
+      end
+      outcomes[error]++;
+      recover($sformatf("rst_n in cycle %0d of a CTRL write", offset));
+      expected = error ? 32'h0000_010C : 32'h0000_0103;
+      expect_read(ADDR_CTRL, expected,
+                  $sformatf("CTRL write %s, rst_n in cycle %0d after its setup",
+                            error ? "refused" : "completed", offset));
+      expect_all_clusters(150, expected[3:0],
+                          $sformatf("CTRL 0x%03h after rst_n in cycle %0d of its write", expected, offset));
+      write_ctrl(32'h0000_010C);
+    end
+    reset_noise(1'b0);
+    $display("CTRL write against rst_n: %0d cycles, %0d completed, %0d refused",
+             span + 4, outcomes[0], outcomes[1]);
+    if (outcomes[0] == 0 || outcomes[1] == 0) begin
+      fail("CTRL writes against rst_n do not reach both outcomes");
+    end
+    write_ctrl(CTRL_RESET);
+  endtask
+
+  // After a write of ones to ERROR, new return errors are flagged and a
+  // STATUS read follows at once, while presetn falls in each pclk cycle from
+  // its setup phase to one cycle after it completes undisturbed. A request
+  // that went out with the write's command again would clear the new bits.
+  task automatic status_read_against_apb_reset();
+    logic [31:0] data;
+    logic        error;
+    bit          completed;
+    int          span;
+    logic [15:0] flagged;
+    note("STATUS read after an ERROR write against presetn");
+    stop_rename();
+    drain("before the STATUS read against presetn");
+    schedule_all(PROMPT, 0, 0);
+    error_possible = 16'hFFFF;
+    reg_write(ADDR_ERROR, 32'h0);
+    time_access(1'b0, ADDR_STATUS, 32'h0, span);
+    for (int offset = -1; offset <= span + 1; offset++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int q = 0; q < 4; q++) begin
+          inject(k, q, 5 + (k + q) % 3);
+        end
+      end
+      step(8);
+      reg_write(ADDR_ERROR, 32'h0000_FFFF);
+
+      // New errors behind the write
+      flagged = 16'($urandom_range(16'hFFFF, 1));
+      for (int k = 0; k < 4; k++) begin
+        for (int q = 0; q < 4; q++) begin
+          if (flagged[4*k + q]) begin
+            inject(k, q, 7);
+          end
+        end
+      end
+      error_expected = flagged;
+      fork
+        u_apb.access(1'b0, ADDR_STATUS, 32'h0, data, error, completed);
+        begin
+          after_setup_edge(offset);
+          apb_reset(RESET_MIN_NS);
+        end
+      join
+      expect_read(ADDR_ERROR, 32'(flagged),
+                  $sformatf("ERROR after presetn in cycle %0d of a STATUS read behind an ERROR write", offset));
+      reg_write(ADDR_ERROR, 32'h0000_FFFF);
+      error_expected = 16'h0;
+    end
+    error_possible = 16'h0;
   endtask
 
   task automatic test_bridge();
@@ -1028,6 +1228,8 @@ module dq_bank_tb;
         end
       end
     end
+    ctrl_write_against_core_reset();
+    status_read_against_apb_reset();
   endtask
 
   // ==========================================================================
