@@ -21,8 +21,8 @@ test-model:
 SIGNOFF_OUT = $(BUILD)/signoff
 CI_JOBS    ?= 8
 
-.PHONY: ci ci-function ci-flow ci-early ci-cases
-ci: test-model xcheck ci-function ci-flow ci-early ci-cases
+.PHONY: ci ci-function ci-flow ci-early ci-cases ci-reset
+ci: test-model xcheck ci-function ci-flow ci-early ci-cases ci-reset
 
 ci-function:
 	signoff run signoff/dq_bank.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci-bank-function
@@ -38,6 +38,11 @@ ci-early: cluster-place cluster-early-views
 # The project's own checks, each on its bad inputs.
 ci-cases: | ci-early
 	$(MAKE) bank-compare-pins-cases sizing-cases flat-reference-cases model-calibrate-cases
+
+# The reset sweep on the top synthesized in ci-early, without wires and with
+# an ideal clock, and on an SDF that does not fit the netlist.
+ci-reset: | ci-early
+	$(MAKE) reset-sweep-synth reset-sweep-cases
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -60,7 +65,7 @@ SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 CEDED_SCRIPTS  = scan-sim-ceded flat-timing-ceded targets-ceded
 SIGNOFF_STEPS  = dq_cluster dq_bank dq_bank-ceded compare-pins model-check latency scan-sim flat-timing targets \
-                 $(CEDED_SCRIPTS) latency-ceded views
+                 $(CEDED_SCRIPTS) latency-ceded views reset-sweep reset-sweep-ceded
 
 .PHONY: signoff signoff-cluster signoff-bank signoff-bank-ceded signoff-scripts
 signoff: signoff-cluster signoff-bank signoff-bank-ceded signoff-scripts
@@ -90,7 +95,7 @@ signoff-bank-ceded: | signoff-bank
 
 signoff-scripts: | signoff-bank signoff-bank-ceded
 	rm -f $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .status,compare-pins model-check latency latency-ceded views \
-	  scan-sim flat-timing targets $(CEDED_SCRIPTS)))
+	  scan-sim flat-timing targets $(CEDED_SCRIPTS) reset-sweep reset-sweep-ceded))
 	$(MAKE) bank-compare-pins; echo $$? > $(SIGNOFF_OUT)/compare-pins.status
 	$(MAKE) model-check; echo $$? > $(SIGNOFF_OUT)/model-check.status
 	$(MAKE) latency LATENCY_REVISION=full; echo $$? > $(SIGNOFF_OUT)/latency.status
@@ -108,6 +113,8 @@ signoff-scripts: | signoff-bank signoff-bank-ceded
 	$(MAKE) targets TARGETS_DIR=$(BUILD)/targets/ceded BANK_SIGNOFF=$(SIGNOFF_OUT)/dq_bank-ceded \
 	  TARGETS_BANK_ODB=$(BUILD)/dq_bank/ceded/final.odb; \
 	  echo $$? > $(SIGNOFF_OUT)/targets-ceded.status
+	$(MAKE) reset-sweep RESET_SWEEP_REVISION=full; echo $$? > $(SIGNOFF_OUT)/reset-sweep.status
+	$(MAKE) reset-sweep RESET_SWEEP_REVISION=ceded; echo $$? > $(SIGNOFF_OUT)/reset-sweep-ceded.status
 
 # ----------------------------------------------------------------------------
 # Layout pictures

@@ -768,5 +768,6 @@ APB access state, CTRL, read data and the bridge's request and command)
 through different logic, so that at an edge that met it they could take
 different branches. Each domain now takes its reset from a reset register
 (section 8), and the bridge loads its command and raises its request on one
-decision. The reset sweep on the top's netlist with delays (make reset-sweep)
-shows the fault on the RTL before the change and its absence after.
+decision. The reset sweep on the top's synthesized netlist with delays
+(make reset-sweep) shows the fault on the RTL before the change and its
+absence after.

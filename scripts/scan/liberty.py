@@ -9,6 +9,14 @@ import re
 VT_BY_SUFFIX = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 
+TIMING_CHECKS = {"setup_rising", "setup_falling", "hold_rising", "hold_falling",
+                 "recovery_rising", "recovery_falling", "removal_rising", "removal_falling",
+                 "min_pulse_width", "minimum_period", "skew_rising", "skew_falling",
+                 "nochange_high_high", "nochange_high_low", "nochange_low_high",
+                 "nochange_low_low", "non_seq_setup_rising", "non_seq_setup_falling",
+                 "non_seq_hold_rising", "non_seq_hold_falling"}
+
+
 class LibertyError(Exception):
     pass
 
@@ -129,8 +137,9 @@ class Function:
 # Group reader
 # ----------------------------------------------------------------------------
 # Only the top two levels of a cell are kept: its own attributes, and the
-# attributes of its pin, bus, ff, latch and statetable groups. Timing and
-# power tables below those are skipped by brace counting.
+# attributes of its pin, bus, ff, latch and statetable groups, with the
+# related pin and type of each timing group of a pin. Timing and power
+# tables below those are skipped by brace counting.
 BRACE = re.compile(r"[{}]")
 ATTRIBUTE = re.compile(r"(\w+)\s*:\s*(\"[^\"]*\"|[^;\n]+?)\s*;")
 HEADER = re.compile(r"(\w+)\s*\(([^)]*)\)\s*$")
@@ -194,8 +203,9 @@ class Cell:
         self.functions = {}
         self.state = None
         self.memory = False
+        self.arcs = []
         for kind, argument, group_body in groups:
-            group_text, _ = split_groups(group_body)
+            group_text, pin_groups = split_groups(group_body)
             values = attributes(group_text)
             if kind in ("pin", "bus"):
                 direction = values.get("direction")
@@ -203,6 +213,8 @@ class Cell:
                     continue
                 width = bus_widths.get(values.get("bus_type"), 1) if kind == "bus" else 0
                 self.pins[argument] = (direction, width)
+                if direction == "output":
+                    self.read_arcs(argument, pin_groups)
                 function = values.get("function") or values.get("state_function")
                 if function and direction == "output":
                     self.functions[argument] = Function(function)
@@ -217,6 +229,19 @@ class Cell:
                 self.state = (kind, variables, values)
             elif kind == "memory":
                 self.memory = True
+
+    # Delay arcs into an output, one per related pin. Timing checks and
+    # arcs from bus pins are left out.
+    def read_arcs(self, pin, pin_groups):
+        for kind, _, timing_body in pin_groups:
+            if kind != "timing":
+                continue
+            values = attributes(split_groups(timing_body)[0])
+            if values.get("timing_type", "combinational") in TIMING_CHECKS:
+                continue
+            for related in values.get("related_pin", "").split():
+                if (related, pin) not in self.arcs:
+                    self.arcs.append((related, pin))
 
     def inputs(self):
         return [pin for pin, (direction, _) in self.pins.items() if direction == "input"]
@@ -383,7 +408,16 @@ def gate_model(cell):
             f"  assign {output} = {cell.gating_clock} & enable_latch;"]
 
 
-def cell_model(cell):
+# Zero-delay module paths, one per Liberty arc, for an SDF to annotate.
+def path_block(cell):
+    scalar = {pin for pin, (_, width) in cell.pins.items() if not width}
+    arcs = [(source, sink) for source, sink in cell.arcs if source in scalar and sink in scalar]
+    if not arcs:
+        return []
+    return ["  specify"] + [f"    ({source} => {sink}) = 0;" for source, sink in arcs] + ["  endspecify"]
+
+
+def cell_model(cell, paths=False):
     lines = [f"module {cell.name} ({', '.join(cell.pins)});"]
     lines += port_declarations(cell)
     if cell.gating is not None:
@@ -398,13 +432,18 @@ def cell_model(cell):
                 lines.append(f"  assign {pin} = '0;")
             else:
                 raise LibertyError(f"{cell.name}: output {pin} has no function")
+    if paths:
+        lines += path_block(cell)
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
 
-def write_models(cells, path):
+def write_models(cells, path, paths=False):
     with open(path, "w") as handle:
-        handle.write("// Behavioural models from Liberty functions, zero delay\n")
+        if paths:
+            handle.write("// Behavioural models from Liberty functions, with module paths\n")
+        else:
+            handle.write("// Behavioural models from Liberty functions, zero delay\n")
         handle.write("`timescale 1ns/1ps\n")
         for name in sorted(cells):
-            handle.write("\n" + cell_model(cells[name]))
+            handle.write("\n" + cell_model(cells[name], paths))

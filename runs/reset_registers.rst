@@ -1,0 +1,136 @@
+..
+   ===========================================================================
+   reset_registers.rst : reset paths mended after release 1.0
+   ===========================================================================
+
+=======================================
+Reset Registers After Release 1.0
+=======================================
+
+.. sectnum::
+   :suffix: .
+
+Cause
+=====
+
+Release 1.0 (ca227ad) took every synchronous reset straight from the output
+of its reset synchronizer, which asserts asynchronously. The output also
+reached the data and clock-gate enables of registers that the reset does not
+clear, each through its own logic. At a clock edge that met the assert, such
+registers could each see a different value of the reset. Two cases show it
+at the ports.
+
+* rst_n falls just before the pclk edge at which a CTRL write of 0x103 over
+  0x10C completes. pslverr, the access state, the read data gate and the CTRL
+  bits each take their own branch, so the write can be acknowledged while
+  CTRL keeps 0x10C, refused while CTRL loads 0x103, or leave CTRL split
+  between the two. A read caught at such an edge can complete with some bits
+  of the response and 0 in others.
+* presetn falls just before the pclk edge at which a bridge transfer starts.
+  The bridge's request can rise while its command gate has already closed,
+  so the request goes out with the previous command. After a write of 1s to
+  ERROR, the core then clears error bits that software never saw.
+
+Zero-delay simulation cannot show either, because every register samples one
+value at an edge. A structural trace of the elaborated RTL (Yosys, flattened,
+every sink of the three synchronizer outputs through combinational logic)
+found 267 register cells that the reset reached at their data or enable
+without clearing them: 256 on clk, 9 on the pclk side's copy of the core
+reset and 2 on the APB reset (the bridge command's data and gate).
+
+Fix
+===
+
+Commit 71dc29a gives each domain a reset register: core_reset on clk, and
+apb_reset and core_reset_on_pclk on pclk. The synchronizer outputs feed only
+these registers, the port gates, the partitions' reset gates and the APB
+reset's synchronizer on clk, and every other register and clock-gate enable
+takes its reset from a reset register. The bridge's pclk half loads its
+command and raises its request on one decision. The same trace then finds
+only the reset registers, the partition release and running copies, the
+partitions' own reset registers and the synchronizer on clk.
+
+Each domain's logic now enters reset one edge later. The pclk side refuses
+accesses from the second pclk edge after it takes rst_n, and an access behind
+the CTRL resend waits up to 13 states (Tsodilo-DQ Interface, sections 7 and
+9). A review of the reset paths found that the Interface's first wording of
+the completion edge was wrong for an access answered just before rst_n falls,
+and that the 10 ns bound on presetn left the edge that takes it open (rows R6
+and R7 of the design review); presetn is now bounded to 1.25 ns as rst_n.
+
+Reset sweep
+===========
+
+make reset-sweep simulates the top's netlist in Icarus with delays written by
+OpenSTA at the slow corner, the partitions from their RTL behind wrappers
+that delay their outputs by their Liberty arcs, and steps one reset's fall in
+picoseconds across the pclk edge P at which an access completes (a CTRL write
+and a read of ERROR, under rst_n) or starts (a write of 1s to some ERROR bits
+after new errors in others, under presetn). Each trial starts from the same
+state and clock phase, and must end in one of the outcomes that the Interface
+allows. The runs below are on synthesized netlists, without wires and with an
+ideal clock, since the routed netlists of the new RTL do not exist yet.
+
+Each case is swept in two windows. The first runs in steps of 2 ps from
+1,000 ps before P to just after the delay from pclk to apb_pready, where
+registers that see the reset through unlike paths race. The second runs in
+steps of 10 ps from 1,250 ps before the edge ahead of P (the constrained delay
+from the pins to the reset registers) to the same end, where a reset register
+makes the choice, so that both outcomes occur; a case whose trials never show
+both outcomes fails. The counts of failed trials are given in the following
+table.
+
+====================================  ===========  ==============  ============
+Case (trials per window)              Window       d5d6cc8         71dc29a
+                                                   (before)        (after)
+====================================  ===========  ==============  ============
+CTRL write under rst_n (543, 134)     P            10              0
+                                      P - 10 ns    2               0
+ERROR read under rst_n (543, 134)     P            27              0
+                                      P - 10 ns    2               0
+ERROR write under presetn, after      P            25              0
+new errors (543, 134)                 P - 10 ns    0               0
+====================================  ===========  ==============  ============
+
+The failures of the netlist before the mend lie 118 to 172 ps before P. A
+CTRL write refused 158 and 156 ps before P leaves CTRL at 0x100 (one field
+old, one new), and from 154 to 140 ps it is refused while CTRL takes 0x103.
+A read of ERROR (0xB4D2) is refused with data from 172 to 140 ps and
+completes with 0xB4C2 from 138 to 120 ps. In the presetn case the previous
+command runs again from 166 to 118 ps and clears the errors flagged after it
+(0x2C81). In the second window a write and a read caught 160 and 150 ps
+before the edge ahead of P never complete. The last lines of the two runs
+(4 processes, 335 s for the new netlist)::
+
+   RESET SWEEP FAIL 66 of 2031 trials failed (write 12/677, read 29/677, bridge 25/677), 0 problems
+   RESET SWEEP PASS 2031 trials, 0 failed (write 0/677, read 0/677, bridge 0/677)
+
+On the new netlist every write and read in the first window completes
+normally, because the reset register takes rst_n only at the edge after the
+fall, and in the second window they are refused up to 30 ps before that edge
+and complete from 20 ps before it. The presetn case is decided by the
+synchronizer on clk, 925 ps before P at this clock phase: the write is
+dropped when presetn falls up to 954 ps before P and executed after that.
+The rule that each case must show both outcomes failed once, as it must, on
+a sweep of the new netlist cut to the last 10 ps of the second window.
+
+Testbench
+=========
+
+The APB monitor holds each completion to the new edges, and directed cases
+write CTRL with rst_n falling in each pclk cycle around the completion and
+read STATUS with presetn falling in each cycle around the start. make bench
+passes all 11 runs, and signoff --only lock,design,bench,coverage,mutants
+gives 766 of 766 lines and 196 of 196 branches, and 28 of 30 and 19 of 20
+control mutants caught, with the three survivors of the pending list.
+
+Not run
+=======
+
+* The layouts of both outlines have not been rebuilt from the RTL of
+  71dc29a, so neither sign-off nor the reset sweep with routed delays has run
+  on it. make signoff runs the sweep on each outline's final netlist and
+  extraction.
+* Icarus applies no timing check, so metastability is not simulated; the
+  sweep shows which branch each register takes, not whether it resolves.
+* One clock phase was swept (pclk 925 ps after a clk edge).
