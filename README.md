@@ -23,6 +23,19 @@ design review table and the model checking report. runs/ holds the run table (ru
 the records of the runs that decided something, the release record (runs/release_1_0.rst) and
 the sign-off figures (runs/signoff.csv).
 
+## State of main
+
+**Main is not signed off.** Its RTL has changed once since release 1.0: commit `71dc29a` gives
+each clock domain a reset register, because the asynchronous assert of the reset synchronizers
+reached registers that the reset does not clear through different logic, so that an APB access
+caught at a reset edge could complete with a split outcome and a bridge command could run twice
+(runs/reset_registers.rst, design review rows R5 to R7). The testbench, the documents and a new
+reset sweep on the top's netlist with delays follow the new RTL: the sweep fails 66 of 2,031
+trials on the synthesized netlist of the RTL before the change and passes all of them on that of
+`71dc29a`. The top's layouts of both outlines have not been rebuilt from this RTL, so every
+layout and sign-off figure below is release 1.0's, made from the RTL of `ebe537f`, and none is
+of main. The partition's RTL is unchanged.
+
 ## Release 1.0
 
 **Release 1.0 is commit `ca227ad` (tag v1.0), and all three levels are signed off under the release
@@ -87,7 +100,7 @@ figures (runs/release_1_0.rst). Every run is in runs/runs.rst and runs/closure.r
 Closed: the specification, interface, review table, integration notes and implementation notes;
 the Python reference model and its tests; two Rumur models (`make model`); the RTL of both
 levels (frozen at `4b286e4`, with the partition's reset register of `8b63280`, the pick loop of
-`db0e48b` and the crossbar's start choice of `ebe537f`); the self-checking top-level testbench
+`db0e48b`, the crossbar's start choice of `ebe537f` and the reset registers of `71dc29a`); the self-checking top-level testbench
 (eleven runs) and the partition's own bench (ten runs), both at 100% line and branch coverage
 and in CI; the four-state check; SDC of both levels in func and shift mode; the flow of both
 levels from synthesis to GDS and views as scripted stages with content stamps, and the ceded
@@ -95,9 +108,13 @@ outline's build from the full outline's netlist and partition files; sign-off of
 and both outlines with SIGNOFF PASS, recorded and repeated under the release bars; the hand-off
 views of all three levels (`make views`); the idle latency on both outlines' final netlists;
 the project's scripts (scan shift, flat timing, targets, pin comparison, model check, model
-calibration, latency, sizing), each seen to fail on a bad input; release 1.0; CI.
+calibration, latency, sizing, reset sweep), each seen to fail on a bad input; release 1.0; CI.
 
-Open (the first three items stand on signoff/pending with their figures):
+Open (the first four items stand on signoff/pending with their figures):
+
+- layout_reset_registers: the top's layouts of both outlines, their sign-off and the reset sweep
+  on their routed netlists have not been made from the RTL of `71dc29a`. `make signoff` in a
+  clean clone builds and checks them; a new release follows from that run.
 
 - model_check: the partition's timing models that the top reads are up to 37.2 ps optimistic
   against its flat timing, and the top's own models inherit that at the credit-return inputs
@@ -131,6 +148,8 @@ on the finished route.
 
 ## CI
 
+CI has not yet run on a clean clone of main after the reset change; the last runs are listed below.
+
 CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on clean clones of `02bb8bc`
 (39 minutes, beside two sign-off runs), `f271193` (37 minutes), `26ef898` (51 minutes,
 beside the release run and a partition build) and `1095e06` (26 minutes). The installed Yosys is not deterministic when it
@@ -153,11 +172,13 @@ The test command, which CI runs, is
 It runs the model tests, the four-state check, signoff's lock, design, bench, coverage and
 mutants checks, the partition flow through placement with its floorplan check, signoff's early
 checks on the placed partition and on the top synthesized against the partition's views from
-placement, and the bad-input cases of the project's scripts.
+placement, the reset sweep on that synthesized top, and the bad-input cases of the project's
+scripts.
 
 `make signoff` builds both levels and both outlines to GDS, runs `signoff` on each, then the
 project's own checks: the pin comparison of the outlines, the model check, the latency of both
-outlines, the views, the scan shift, flat timing and the target script of each outline. Each
+outlines, the views, the scan shift, flat timing, the target script and the reset sweep of each
+outline. Each
 sign-off run and script leaves its exit status in build/signoff, the next step runs even when one
 fails, and the target fails at the end unless every status is 0 (`make -k signoff` also keeps
 going past a failing build stage). `make signoff SIGNOFF_FLAGS=--release` makes the release's
@@ -170,7 +191,10 @@ rebuilds), `make bank-compare-pins`, `make views` (hand-off views of every level
 build/views), `make model-check` (the partition's timing models against its own flat timing),
 `make model-calibrate` (calibrated models from the last model check, checked at the calibration's
 and a held-out drive and load), `make latency` (`LATENCY_REVISION=full` or `ceded`),
-`make sizing`, `make scan-sim`, `make flat-timing`, `make targets`, `make bump-sources`,
+`make sizing`, `make scan-sim`, `make flat-timing`, `make targets`, `make reset-sweep`
+(`RESET_SWEEP_REVISION=full` or `ceded`, on the final netlist and extraction),
+`make reset-sweep-synth` (on the synthesized top), `make reset-sweep-old-rtl` (the RTL of
+`d5d6cc8`, which must fail), `make bump-sources`,
 `make pictures`, `make pictures-final`, `make model`. A top-level make must keep the default
 BANK_THREADS (8), which is part of the stages' stamps.
 
