@@ -114,6 +114,29 @@ dropped when presetn falls up to 954 ps before P and executed after that.
 The rule that each case must show both outcomes failed once, as it must, on
 a sweep of the new netlist cut to the last 10 ps of the second window.
 
+Partition on a new machine
+==========================
+
+The top's new layouts need the partition's files, which the build folder
+of this machine did not hold. make cluster-gds cluster-views rebuilt them
+from an empty folder at 71dc29a (run C-RT-N, FLOW_THREADS 8, 00:22 to 03:30
+on 2026-12-28). The partition's RTL and stage inputs are those of C-RT-M,
+and the final stage gave C-RT-M's figures: 29,494 cells, 3,807.2 um2,
++20.3 ps of setup and +12.2 ps of hold. The router's first passes did not
+repeat C-RT-M's marker counts, as they did in the earlier rebuild on
+C-RT-M's machine: the route stage found 25,037, 10,214, 9,142 and 1,275
+markers in its first four passes against 27,769, 10,328, 9,253 and 1,307,
+then C-RT-M's counts from the fifth pass on, and the repair stage's reroute
+25,150 to 0 in 17 passes against 27,852 to 0. The layout is therefore not
+taken as C-RT-M's, and the partition was signed off again on it.
+signoff run signoff/dq_cluster.toml -j 4 (1.6d, 19 minutes, beside the
+top's stages) gave::
+
+   SIGNOFF PASS dq_cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with setup +20.3 ps, hold +12.2 ps and 31.374 mW, and its record check
+found every figure of C-RT-M's row in runs/signoff.csv (16 of 16).
+
 Testbench
 =========
 

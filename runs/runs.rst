@@ -97,6 +97,8 @@ B-RT-AC   dq_bank     ebe537f      32     8_route   n/a          n/a       n/a  
 B-RT-AD   dq_bank     ebe537f      32     8_2_eco   n/a          n/a       n/a       n/a       n/a          0 / see record
 B-RT-AD   dq_bank     ebe537f      32     final     -1.4         -1        +11.3     n/a       6278         0 / see record
 B-RT-AD   dq_bank     ebe537f      32     final     +4.0         0         +11.3     n/a       6278         0 / 0
+C-RT-N    dq_cluster  db0e48b      32     8_1_grt   +10.3        0         +11.2     0         3807         n/a
+C-RT-N    dq_cluster  db0e48b      32     final     +20.3        0         +12.2     0         3807         0 / see record
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -126,3 +128,5 @@ The records that follow explain the runs that decided something.
   with 03f4a6a), and the calibrated partition models: closure.rst
 * Release 1.0: the release runs of the three levels and the partition's
   build from an empty build folder: release_1_0.rst
+* The reset registers after release 1.0, the reset sweep and the
+  partition's build on a new machine (C-RT-N): reset_registers.rst
