@@ -157,3 +157,9 @@ Not run
 * Icarus applies no timing check, so metastability is not simulated; the
   sweep shows which branch each register takes, not whether it resolves.
 * One clock phase was swept (pclk 925 ps after a clk edge).
+* Icarus applied no INTERCONNECT entry of the SDF, so the sweep folds each
+  net's wire delays into the arcs of its driver (the largest) or, for nets
+  from a port, partition or macro, into each load; a wire from a port to a
+  flop's data pin is lost. The SDF's conditional arcs are merged into one
+  arc with the largest delays. Neither matters on the synthesized netlists,
+  which have no wires, and neither has been tried on an extraction.
