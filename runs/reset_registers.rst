@@ -137,6 +137,46 @@ top's stages) gave::
 with setup +20.3 ps, hold +12.2 ps and 31.374 mW, and its record check
 found every figure of C-RT-M's row in runs/signoff.csv (16 of 16).
 
+Top on the new RTL
+==================
+
+The full outline's stages ran from the top's synthesis of 71dc29a on
+C-RT-N's files (run B-RT-AG, BANK_THREADS 8, from 03:35), and the ceded
+outline's to global route beside it (B-RT-AH). Their figures are listed in
+the following table.
+
+========  ========  ==========  ========  ========  ========  =========
+Run       Stage     WNS (ps)    TNS (ps)  Hold      Overflow  Area (um2)
+                                          (ps)
+========  ========  ==========  ========  ========  ========  =========
+B-RT-AG   place     -21.6       -211      -44.5     n/a       5,748
+B-RT-AG   7_cts     -63.3       -2,348    -11.8     n/a       6,238
+B-RT-AG   8_1_grt   -3.1        -3        -5.8      222       6,253
+B-RT-AH   place     -15.0       -122      -43.6     n/a       5,746
+B-RT-AH   7_cts     -58.8       -3,601    -7.4      n/a       6,202
+========  ========  ==========  ========  ========  ========  =========
+
+B-RT-AG's first global route left 222 overflows on two nets, both on the
+chain from u_cluster0's scan_out[3] to its port on the south edge: the
+partition pin to a repair buffer at (209.5, 150.1) um, then to a second at
+(209.2, 100.4) um, then to the output buffer at (208.9, 1.4) um. Both run
+straight down the partition column on M3, where the abstract leaves no
+track::
+
+   violation type: Vertical congestion
+        srcs: net:net23099
+        comment: capacity:0 usage:1 overflow:1
+
+Unlike B-RT-L, where the stage's incremental reroute took the same kind of
+net round the partitions, the guides that B-RT-AG's stage wrote keep the
+M3 segment from y = 8.0 to 55.9 um at x = 200.6 um, across u_cluster3.
+B-RT-AH's first global route shows the same, with 208 overflows on two
+nets. The route stage of B-RT-AG was stopped seven minutes after it began,
+because a detailed route on guides through obstructed tracks cannot end
+clean. The scan outputs of the northern partitions need a route round the
+column, or a layer above the partitions' obstruction (M7), before the top
+is routed again.
+
 Testbench
 =========
 

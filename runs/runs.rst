@@ -99,6 +99,11 @@ B-RT-AD   dq_bank     ebe537f      32     final     -1.4         -1        +11.3
 B-RT-AD   dq_bank     ebe537f      32     final     +4.0         0         +11.3     n/a       6278         0 / 0
 C-RT-N    dq_cluster  db0e48b      32     8_1_grt   +10.3        0         +11.2     0         3807         n/a
 C-RT-N    dq_cluster  db0e48b      32     final     +20.3        0         +12.2     0         3807         0 / see record
+B-RT-AG   dq_bank     71dc29a      32     place     -21.6        -211      -44.5     n/a       5748         n/a
+B-RT-AG   dq_bank     71dc29a      32     7_cts     -63.3        -2348     -11.8     n/a       6238         n/a
+B-RT-AG   dq_bank     71dc29a      32     8_1_grt   -3.1         -3        -5.8      222       6253         stopped
+B-RT-AH   dq_bank     71dc29a      32     place     -15.0        -122      -43.6     n/a       5746         n/a
+B-RT-AH   dq_bank     71dc29a      32     7_cts     -58.8        -3601     -7.4      n/a       6202         n/a
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -128,5 +133,6 @@ The records that follow explain the runs that decided something.
   with 03f4a6a), and the calibrated partition models: closure.rst
 * Release 1.0: the release runs of the three levels and the partition's
   build from an empty build folder: release_1_0.rst
-* The reset registers after release 1.0, the reset sweep and the
-  partition's build on a new machine (C-RT-N): reset_registers.rst
+* The reset registers after release 1.0, the reset sweep, the partition's
+  build on a new machine (C-RT-N) and the top on the new RTL (B-RT-AG,
+  B-RT-AH): reset_registers.rst

@@ -115,8 +115,12 @@ calibration, latency, sizing, reset sweep), each seen to fail on a bad input; re
 Open (the first four items stand on signoff/pending with their figures):
 
 - layout_reset_registers: the top's layouts of both outlines, their sign-off and the reset sweep
-  on their routed netlists have not been made from the RTL of `71dc29a`. `make signoff` in a
-  clean clone builds and checks them; a new release follows from that run.
+  on their routed netlists have not been made from the RTL of `71dc29a`. Both outlines' stages
+  reached global route (B-RT-AG full, B-RT-AH ceded), where the chain from u_cluster0's
+  scan_out[3] to its south port stays on M3 straight across the partition column, which the
+  abstract obstructs (222 and 208 overflows), so the route stage was stopped
+  (runs/reset_registers.rst, section 5). The flow must take those nets round the column or over
+  it on M7 before `make signoff` can build and check both outlines and a new release follows.
 
 - model_check: the partition's timing models that the top reads are up to 37.2 ps optimistic
   against its flat timing, and the top's own models inherit that at the credit-return inputs
