@@ -173,7 +173,11 @@ M3 segment from y = 8.0 to 55.9 um at x = 200.6 um, across u_cluster3.
 B-RT-AH's first global route shows the same, with 208 overflows on two
 nets. The route stage of B-RT-AG was stopped seven minutes after it began,
 because a detailed route on guides through obstructed tracks cannot end
-clean. The scan outputs of the northern partitions need a route round the
+clean. In a scratch session on B-RT-AG's 7_cts database, the two nets'
+loads were disconnected and connected again inside an incremental global
+route, so that the router took them afresh: the crossing moved to x = 221 um
+and stayed on M3 (guides 221.16, 7.98 to 221.73, 98.61 um and on to 148.77
+um), so the router prefers the overflow to the detour round the column. The scan outputs of the northern partitions need a route round the
 column, or a layer above the partitions' obstruction (M7), before the top
 is routed again.
 
