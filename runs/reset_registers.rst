@@ -142,8 +142,9 @@ Top on the new RTL
 
 The full outline's stages ran from the top's synthesis of 71dc29a on
 C-RT-N's files (run B-RT-AG, BANK_THREADS 8, from 03:35), and the ceded
-outline's to global route beside it (B-RT-AH). Their figures are listed in
-the following table.
+outline's to global route beside it (B-RT-AH). The overflow is that of each
+stage's first global route. Their figures are listed in the following
+table.
 
 ========  ========  ==========  ========  ========  ========  =========
 Run       Stage     WNS (ps)    TNS (ps)  Hold      Overflow  Area (um2)
@@ -154,6 +155,7 @@ B-RT-AG   7_cts     -63.3       -2,348    -11.8     n/a       6,238
 B-RT-AG   8_1_grt   -3.1        -3        -5.8      222       6,253
 B-RT-AH   place     -15.0       -122      -43.6     n/a       5,746
 B-RT-AH   7_cts     -58.8       -3,601    -7.4      n/a       6,202
+B-RT-AH   8_1_grt   +3.4        0         -3.9      208       6,221
 ========  ========  ==========  ========  ========  ========  =========
 
 B-RT-AG's first global route left 222 overflows on two nets, both on the

@@ -104,6 +104,7 @@ B-RT-AG   dq_bank     71dc29a      32     7_cts     -63.3        -2348     -11.8
 B-RT-AG   dq_bank     71dc29a      32     8_1_grt   -3.1         -3        -5.8      222       6253         stopped
 B-RT-AH   dq_bank     71dc29a      32     place     -15.0        -122      -43.6     n/a       5746         n/a
 B-RT-AH   dq_bank     71dc29a      32     7_cts     -58.8        -3601     -7.4      n/a       6202         n/a
+B-RT-AH   dq_bank     71dc29a      32     8_1_grt   +3.4         0         -3.9      208       6221         not run
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
