@@ -42,7 +42,8 @@ clock, reset and APB pins on the north edge and scan pins on the south edge.
 Signal pins on the west and east edges are M4 rectangles of 0.084 by
 0.024 um, and those on the north and south edges are M5 rectangles of 0.024
 by 0.084 um. Each lies on the die edge. The pins of the full outline, read
-from B-RT-G's final database, are listed in the following table. Positions
+from B-RT-G's final database and, on the south edge, from B-RT-AI's pin
+stage, are listed in the following table. Positions
 are the extent of the pin shapes along the edge, measured from the south-west
 corner of the die.
 
@@ -58,8 +59,9 @@ East   ins_c3_*, crd_c3_return              316    M4     y 9.744 to 47.496     
 North  pclk, presetn, apb_*                 83     M5     x 21.072 to 60.456    0.480
 North  clk                                  1      M5     x 99.984 to 100.008   n/a
 North  rst_n                                1      M5     x 102.000 to 102.024  n/a
-South  scan_en, scan_mode, scan_in,         44     M5     x 21.072 to 147.768   0.960
-       scan_out
+South  scan_en, scan_mode, scan_in and      36     M5     x 21.072 to 54.696    0.960
+       scan_out [11:0] and [20:16]
+South  scan_in and scan_out [15:12]         8      M5     x 108.048 to 114.792  0.960
 =====  ===================================  =====  =====  ====================  ==========
 
 The pitch is the smallest distance between neighbouring pins of a group. The

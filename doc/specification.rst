@@ -610,7 +610,13 @@ group-buffer macros stand in two columns of four with their pins facing west,
 crossbar registers of each cluster lie next to that partition's west edge.
 The APB registers and reset synchronizers sit below the ceded strip near the
 north pins. East pins of cluster k lie within the vertical span of
-u_cluster{k}. Crossbar wires run on M4 to M7.
+u_cluster{k}. Crossbar wires run on M4 to M7. The scan pins of the top's own
+chains and of the chains of clusters 0 to 2 lie under the logic region, and
+those of cluster 3 under the partition column. A chain of a northern
+partition leaves from the partition's south edge, and its wire to the south
+edge cannot cross the partitions below, whose abstracts leave no track, so
+its pins lie west of the column, where the route round the partitions is no
+longer than a straight one.
 
 The north 8% of the height (17.9 um) holds no macro, no partition, no west,
 east or south pin and no register of those ports, so the ceded revision keeps

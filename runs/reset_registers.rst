@@ -156,6 +156,9 @@ B-RT-AG   8_1_grt   -3.1        -3        -5.8      222       6,253
 B-RT-AH   place     -15.0       -122      -43.6     n/a       5,746
 B-RT-AH   7_cts     -58.8       -3,601    -7.4      n/a       6,202
 B-RT-AH   8_1_grt   +3.4        0         -3.9      208       6,221
+B-RT-AI   place     -10.8       -48       -44.5     n/a       5,746
+B-RT-AI   7_cts     -92.1       -1,977    -6.1      n/a       6,208
+B-RT-AI   8_1_grt   +9.7        0         -5.2      0         6,220
 ========  ========  ==========  ========  ========  ========  =========
 
 B-RT-AG's first global route left 222 overflows on two nets, both on the
@@ -179,7 +182,19 @@ clean. In a scratch session on B-RT-AG's 7_cts database, the two nets'
 loads were disconnected and connected again inside an incremental global
 route, so that the router took them afresh: the crossing moved to x = 221 um
 and stayed on M3 (guides 221.16, 7.98 to 221.73, 98.61 um and on to 148.77
-um), so the router prefers the overflow to the detour round the column. The scan outputs of the northern partitions need a route round the
+um), so the router prefers the overflow to the detour round the column.
+
+The chains of clusters 0 to 2 leave their partitions on the south edge, and
+their ports lay under the column, so every route round it was longer than
+the straight one. pins.tcl now puts the scan ports of every partition but
+the southmost west of the column, after the top's own chains (x = 21.072 to
+54.696 um), where a route through the channel and the logic region is no
+longer than one across the partitions; cluster 3's chains stay under the
+column (x = 108.048 to 114.792 um). B-RT-AI, the full outline from the pin
+stage on with that change, left no overflow in its first global route and
+reached +9.7 ps of setup and -5.2 ps of hold at global route, against
+B-RT-AB's +10.9 and -10.6 ps on the release's RTL; make bank-check passed
+on its placement (23 checks). The scan outputs of the northern partitions need a route round the
 column, or a layer above the partitions' obstruction (M7), before the top
 is routed again.
 

@@ -105,6 +105,9 @@ B-RT-AG   dq_bank     71dc29a      32     8_1_grt   -3.1         -3        -5.8 
 B-RT-AH   dq_bank     71dc29a      32     place     -15.0        -122      -43.6     n/a       5746         n/a
 B-RT-AH   dq_bank     71dc29a      32     7_cts     -58.8        -3601     -7.4      n/a       6202         n/a
 B-RT-AH   dq_bank     71dc29a      32     8_1_grt   +3.4         0         -3.9      208       6221         not run
+B-RT-AI   dq_bank     71dc29a      32     place     -10.8        -48       -44.5     n/a       5746         n/a
+B-RT-AI   dq_bank     71dc29a      32     7_cts     -92.1        -1977     -6.1      n/a       6208         n/a
+B-RT-AI   dq_bank     71dc29a      32     8_1_grt   +9.7         0         -5.2      0         6220         n/a
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -135,5 +138,6 @@ The records that follow explain the runs that decided something.
 * Release 1.0: the release runs of the three levels and the partition's
   build from an empty build folder: release_1_0.rst
 * The reset registers after release 1.0, the reset sweep, the partition's
-  build on a new machine (C-RT-N) and the top on the new RTL (B-RT-AG,
-  B-RT-AH): reset_registers.rst
+  build on a new machine (C-RT-N), the top on the new RTL (B-RT-AG,
+  B-RT-AH) and the scan pins of the northern partitions (B-RT-AI):
+  reset_registers.rst

@@ -118,16 +118,40 @@ foreach name $apb_ports {
 # ----------------------------------------------------------------------------
 # South edge: scan
 # ----------------------------------------------------------------------------
-# The partitions' chains, bits 0 to 15, enter and leave under the partition
-# column, and the top's own chains under the logic region.
+# The top's own chains enter and leave under the logic region, and so do
+# the chains of every partition but the southmost. Their partition pins lie
+# on the partition's south edge, and a route from there under the column
+# would cross the partitions below, where the abstracts leave no track: with
+# the port west of the column, the route round the column through the
+# channel and the logic region is no longer than one across it. The
+# southmost partition's chains enter and leave under the column.
+proc chain_partition {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "dq_cluster"} {
+      return [$iterm getInst]
+    }
+  }
+  error "scan port $port_name reaches no partition"
+}
+
+set southmost ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dq_cluster"} continue
+  if {$southmost eq "" || [[$inst getBBox] yMin] < [[$southmost getBBox] yMin]} {
+    set southmost $inst
+  }
+}
+
 set south_pitch 0.96
 set top_chains {scan_en scan_mode}
 set partition_chains {}
 foreach bit [lsort -integer [lmap port [ports_matching {scan_in[*]}] {regexp -inline {[0-9]+} $port}]] {
-  if {$bit < 16} {
-    lappend partition_chains "scan_in\[$bit\]" "scan_out\[$bit\]"
+  set names [list "scan_in\[$bit\]" "scan_out\[$bit\]"]
+  if {$bit >= 16 || [chain_partition [lindex $names 0]] ne $southmost} {
+    lappend top_chains {*}$names
   } else {
-    lappend top_chains "scan_in\[$bit\]" "scan_out\[$bit\]"
+    lappend partition_chains {*}$names
   }
 }
 foreach {names start} [list $top_chains [expr {$core_west + 20.0}] $partition_chains [expr {$partition_west + 10.0}]] {

@@ -115,13 +115,13 @@ calibration, latency, sizing, reset sweep), each seen to fail on a bad input; re
 Open (the first four items stand on signoff/pending with their figures):
 
 - layout_reset_registers: the top's layouts of both outlines, their sign-off and the reset sweep
-  on their routed netlists have not been made from the RTL of `71dc29a`. Both outlines' stages
-  reached global route (B-RT-AG full, B-RT-AH ceded), where the chain from u_cluster0's
-  scan_out[3] to its south port stays on M3 straight across the partition column, which the
-  abstract obstructs (222 and 208 overflows), so the route stage was stopped
-  (runs/reset_registers.rst, section 5). The flow must take those nets round the column or over
-  it on M7 before `make signoff` can build and check both outlines and a new release follows.
-
+  on their routed netlists have not been made from the RTL of `71dc29a`. The first runs on it
+  (B-RT-AG full, B-RT-AH ceded) left the chain from u_cluster0's scan_out[3] to its south port on
+  M3 straight across the partition column at global route, so the scan pins of every partition
+  but the southmost now lie west of the column; with that, the full outline reached global
+  route with no overflow, +9.7 ps of setup and -5.2 ps of hold (B-RT-AI,
+  runs/reset_registers.rst, section 5). Its detailed route, repair and final stages, the ceded
+  outline on the new pins, `make signoff` on all three levels and a new release remain.
 - model_check: the partition's timing models that the top reads are up to 37.2 ps optimistic
   against its flat timing, and the top's own models inherit that at the credit-return inputs
   and insert outputs (doc/integration.rst, Known limitations). `make model-calibrate` gives
