@@ -36,7 +36,9 @@ trials on the synthesized netlist of the RTL before the change and passes all of
 layout and sign-off figure below is release 1.0's, made from the RTL of `ebe537f`, and none is
 of main. The partition's RTL is unchanged; its stages, rebuilt from an empty folder on a new
 machine at `71dc29a` (run C-RT-N), gave C-RT-M's figures and SIGNOFF PASS again (28 passed), but
-not C-RT-M's router passes, so its layout is a new one.
+not C-RT-M's router passes, so its layout is a new one. Since `c3f706d` the scan pins of the
+chains of clusters 0 to 2 lie west of the partition column (doc/integration.rst, section 2),
+where release 1.0 has them under it.
 
 ## Release 1.0
 
@@ -154,10 +156,12 @@ on the finished route.
 
 ## CI
 
-CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of `f6896fd`,
-the last commit that changed a test, script or the Makefile (29 minutes, beside the partition's
-stages), with the reset sweep on the synthesized top (PASS, 2,031 trials). Before the reset
-change it passed on clean clones of `02bb8bc`
+CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on clean clones of `f6896fd`,
+the last commit that changed a test, a project script or the Makefile (29 minutes, beside the
+partition's stages), and of `cdf3638` (34 minutes, beside the top's stages), each with the reset
+sweep on the synthesized top (PASS, 2,031 trials). Later commits change the top's pin stage,
+which CI does not run, and documents. Before the reset change CI passed on clean clones of
+`02bb8bc`
 (39 minutes, beside two sign-off runs), `f271193` (37 minutes), `26ef898` (51 minutes,
 beside the release run and a partition build) and `1095e06` (26 minutes). The installed Yosys is not deterministic when it
 reads the RTL for signoff's mutants. It crashed there (malloc: unaligned tcache chunk) in one run
