@@ -159,6 +159,9 @@ B-RT-AH   8_1_grt   +3.4        0         -3.9      208       6,221
 B-RT-AI   place     -10.8       -48       -44.5     n/a       5,746
 B-RT-AI   7_cts     -92.1       -1,977    -6.1      n/a       6,208
 B-RT-AI   8_1_grt   +9.7        0         -5.2      0         6,220
+B-RT-AJ   place     -20.1       -213      -44.0     n/a       5,749
+B-RT-AJ   7_cts     -55.5       -3,310    -7.5      n/a       6,225
+B-RT-AJ   8_1_grt   +10.2       0         -17.8     0         6,245
 ========  ========  ==========  ========  ========  ========  =========
 
 B-RT-AG's first global route left 222 overflows on two nets, both on the
@@ -194,7 +197,12 @@ column (x = 108.048 to 114.792 um). B-RT-AI, the full outline from the pin
 stage on with that change, left no overflow in its first global route and
 reached +9.7 ps of setup and -5.2 ps of hold at global route, against
 B-RT-AB's +10.9 and -10.6 ps on the release's RTL; make bank-check passed
-on its placement (23 checks). The scan outputs of the northern partitions need a route round the
+on its placement (23 checks). B-RT-AJ, the ceded outline on the same pins
+(its pin comparison with the full outline passed), also left no overflow
+and reached +10.2 ps of setup and -17.8 ps of hold at global route; the
+repair stage on the extracted route mends hold, as it did for B-RT-AD
+(-10.6 ps at global route, +11.3 ps at the final stage). The route stage of
+B-RT-AI was started and had not ended when work stopped. The scan outputs of the northern partitions need a route round the
 column, or a layer above the partitions' obstruction (M7), before the top
 is routed again.
 

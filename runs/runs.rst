@@ -108,6 +108,9 @@ B-RT-AH   dq_bank     71dc29a      32     8_1_grt   +3.4         0         -3.9 
 B-RT-AI   dq_bank     71dc29a      32     place     -10.8        -48       -44.5     n/a       5746         n/a
 B-RT-AI   dq_bank     71dc29a      32     7_cts     -92.1        -1977     -6.1      n/a       6208         n/a
 B-RT-AI   dq_bank     71dc29a      32     8_1_grt   +9.7         0         -5.2      0         6220         n/a
+B-RT-AJ   dq_bank     71dc29a      32     place     -20.1        -213      -44.0     n/a       5749         n/a
+B-RT-AJ   dq_bank     71dc29a      32     7_cts     -55.5        -3310     -7.5      n/a       6225         n/a
+B-RT-AJ   dq_bank     71dc29a      32     8_1_grt   +10.2        0         -17.8     0         6245         n/a
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -139,5 +142,5 @@ The records that follow explain the runs that decided something.
   build from an empty build folder: release_1_0.rst
 * The reset registers after release 1.0, the reset sweep, the partition's
   build on a new machine (C-RT-N), the top on the new RTL (B-RT-AG,
-  B-RT-AH) and the scan pins of the northern partitions (B-RT-AI):
+  B-RT-AH) and the scan pins of the northern partitions (B-RT-AI, B-RT-AJ):
   reset_registers.rst

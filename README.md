@@ -121,9 +121,9 @@ Open (the first four items stand on signoff/pending with their figures):
   (B-RT-AG full, B-RT-AH ceded) left the chain from u_cluster0's scan_out[3] to its south port on
   M3 straight across the partition column at global route, so the scan pins of every partition
   but the southmost now lie west of the column; with that, the full outline reached global
-  route with no overflow, +9.7 ps of setup and -5.2 ps of hold (B-RT-AI,
-  runs/reset_registers.rst, section 5). Its detailed route, repair and final stages, the ceded
-  outline on the new pins, `make signoff` on all three levels and a new release remain.
+  route with no overflow, +9.7 ps of setup and -5.2 ps of hold (B-RT-AI), and the ceded outline
+  with none, +10.2 and -17.8 ps (B-RT-AJ, runs/reset_registers.rst, section 5). Their detailed
+  routes, repair and final stages, `make signoff` on all three levels and a new release remain.
 - model_check: the partition's timing models that the top reads are up to 37.2 ps optimistic
   against its flat timing, and the top's own models inherit that at the credit-return inputs
   and insert outputs (doc/integration.rst, Known limitations). `make model-calibrate` gives
