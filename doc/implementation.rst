@@ -45,6 +45,11 @@ Stage  Database     Work
                     setup at the top), with the design routed again on
                     its guides to no marker (at most 30 passes at the
                     top)
+8      8_2_reroot   Inverters on failing paths placed far from their
+                    trees' loads moved to them and their trees buffered
+                    again, setup and hold repair, new global route and
+                    detailed route of the whole design (top; the
+                    repair stage's route is kept where there is none)
 8      8_3_swaps    Threshold swaps for setup, launch and capture clocks
                     and slew, chosen on the extraction of the finished
                     route (top)

@@ -51,7 +51,7 @@ BANK_SCRIPTS   = flow/dq_bank/setup.tcl flow/dq_bank/flow.sdc constraints/dq_ban
 BANK_EARLY     = flow/dq_bank/config.mk flow/common/stage.tcl flow/common/platform.tcl $(BANK_SCRIPTS)
 BANK_LATE      = flow/dq_bank/open.tcl flow/dq_bank/settings.tcl $(BANK_EARLY)
 
-.PHONY: bank-synth bank-floorplan bank-pins bank-scan bank-pdn bank-place bank-tree bank-cts bank-grt \
+.PHONY: bank-synth bank-floorplan bank-pins bank-scan bank-pdn bank-place bank-tree bank-cts bank-grt bank-reroot \
         bank-route bank-eco bank-final bank-gds bank-check clean-bank
 
 # ----------------------------------------------------------------------------
@@ -160,6 +160,7 @@ bank-cts:       $(BANK_STAGES)/7_cts.odb
 bank-grt:       $(BANK_STAGES)/8_1_grt.odb
 bank-route:     $(BANK_STAGES)/8_route.odb
 bank-eco:       $(BANK_STAGES)/8_2_eco.odb
+bank-reroot:    $(BANK_STAGES)/8_2_reroot.odb
 bank-final:     $(BANK_STAGES)/final.odb
 bank-gds:       $(BANK_STAGES)/final.gds
 
@@ -195,18 +196,26 @@ $(BANK_STAMPS)/8_2_eco: FORCE
 $(BANK_STAGES)/8_2_eco.odb: $(BANK_STAGES)/8_route.odb $(BANK_STAMPS)/8_2_eco
 	$(call bank_run,flow/dq_bank/eco.tcl,8_2_eco)
 
+# Inverters on failing paths that lie far from their trees' loads are
+# moved to them and their trees buffered again, on the repair stage's route.
+$(BANK_STAMPS)/8_2_reroot: FORCE
+	$(call stamp,flow/dq_bank/reroot.tcl flow/dq_bank/ports.tcl flow/common/eco.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
+
+$(BANK_STAGES)/8_2_reroot.odb: $(BANK_STAGES)/8_2_eco.odb $(BANK_STAMPS)/8_2_reroot
+	$(call bank_run,flow/dq_bank/reroot.tcl,8_2_reroot)
+
 # The threshold swaps of the final stage are chosen on the extraction of
 # the finished route, in a session of their own.
 $(BANK_STAMPS)/8_3_swaps: FORCE
 	$(call stamp,flow/dq_bank/swap.tcl flow/dq_bank/swap_list.tcl flow/common/route.tcl flow/common/eco.tcl flow/common/repair.tcl $(BANK_LATE),$(BANK_SETTINGS))
 
-$(BANK_STAGES)/8_3_swaps.txt: $(BANK_STAGES)/8_2_eco.odb $(BANK_STAMPS)/8_3_swaps
+$(BANK_STAGES)/8_3_swaps.txt: $(BANK_STAGES)/8_2_reroot.odb $(BANK_STAMPS)/8_3_swaps
 	$(call bank_run,flow/dq_bank/swap.tcl,8_3_swaps)
 
 $(BANK_STAMPS)/9_final: FORCE
 	$(call stamp,flow/dq_bank/final.tcl flow/dq_bank/swap_list.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
 
-$(BANK_STAGES)/final.odb: $(BANK_STAGES)/8_2_eco.odb $(BANK_STAGES)/8_3_swaps.txt $(BANK_STAMPS)/9_final
+$(BANK_STAGES)/final.odb: $(BANK_STAGES)/8_2_reroot.odb $(BANK_STAGES)/8_3_swaps.txt $(BANK_STAMPS)/9_final
 	$(call bank_run,flow/dq_bank/final.tcl,9_final)
 
 $(BANK_STAGES)/final.def: $(BANK_STAGES)/final.odb
