@@ -254,8 +254,8 @@ and the scan shift simulation of the clean build shifted all 21.
 Chain bits     Clock  Place                   Length
 =============  =====  ======================  =================
 4k to 4k+3     clk    u_cluster{k}, k = 0..3  530
-16 to 19       clk    top level               1,238 (one 1,236)
-20             pclk   top level               68
+16 to 19       clk    top level               1,238
+20             pclk   top level               70
 =============  =====  ======================  =================
 
 The chains are stitched in the flow. The RTL therefore has no chains and ties

@@ -553,8 +553,8 @@ of both levels, are listed in the following table.
 Domain             Flops  Chains          Length
 =================  =====  ==============  =================
 Partition, clk     2,120  4 per instance  530
-Top, clk           4,950  4               1,238 (one 1,236)
-Top, pclk          68     1               68
+Top, clk           4,952  4               1,238
+Top, pclk          70     1               70
 =================  =====  ==============  =================
 
 At 100 MHz the longest chain loads in about 12.4 us. The scan ports are on the
