@@ -202,9 +202,79 @@ on its placement (23 checks). B-RT-AJ, the ceded outline on the same pins
 and reached +10.2 ps of setup and -17.8 ps of hold at global route; the
 repair stage on the extracted route mends hold, as it did for B-RT-AD
 (-10.6 ps at global route, +11.3 ps at the final stage). The route stage of
-B-RT-AI was started and had not ended when work stopped. The scan outputs of the northern partitions need a route round the
-column, or a layer above the partitions' obstruction (M7), before the top
-is routed again.
+B-RT-AI was started and had not ended when work stopped; section 7 gives
+its result.
+
+Route of the full outline
+=========================
+
+B-RT-AI's route, repair, swap and final stages ran after a stop, from its
+global route, on the same machine and build folder (8 threads, flow of
+791821a), from 06:28 on 2026-12-28. Its figures are listed in the following table.
+
+=========================  =============================================
+Stage                      B-RT-AI
+=========================  =============================================
+Route (three passes)       24,541, 5,728 and 5,403 markers, 45 minutes,
+                           22.7 GB peak
+Repair on the extraction   setup -89.4 ps at SS, hold -14.9 ps at FF;
+                           setup repair to 25 ps resized 308 cells and
+                           swapped pins on 85, and stopped at -61.2 ps
+                           (RSZ-0062); 1,295 hold buffers
+Reroute                    25,483, 6,582, 5,412, 988, 689 ... 9, 6, 5, 5
+                           markers; the last 5 remained after its 30
+                           passes, all at x = 17.6 to 18.1 um and y = 140
+                           to 148 um (M2 shorts, M3 spacing to the rails)
+Swap stage                 86 threshold swaps (69 registers, 2 launch
+                           and 1 leaf clock buffers)
+Final stage                setup -67.7 ps and -1,683 ps TNS at SS on 45
+                           endpoints, hold +7.2 ps; 46,709 cells, 6,319.0
+                           um2, 11.5% SLVT
+=========================  =============================================
+
+All 45 failing endpoints are steer_uop registers of u_steering, and every
+one is reached from u_head_queue.head_pointer[0], the crossbar's start
+select. The register sits at (23.8, 99.6) um, and the select's loads lie in
+the column x = 15 to 25 um from y = 4 to 203 um. The inverter that makes
+the inverted select (_54529_) was placed at (24.9, 3.0) um, at the south end
+of its own 515 loads (median 87.4 um away), from the global placement on:
+under the placer's bounding-box wire model any spot inside the loads' box
+costs the same. Design repair then buffered both nets from where their
+drivers stood, so the worst path runs south from the register through
+seven buffers to the inverter and north again through 20 buffers to
+y = 201 um, with 144.6 ps on one stage. The launch register's clock also
+arrives 105 ps after the capture register's, since it passes the top's
+delay buffers that balance the partitions. At global route the path read
+positive (+9.7 ps over the design), since the estimates there fall short of
+the extraction by about 100 ps on this path. The ceded outline's placement
+(B-RT-AJ) has the same inverter at (25.5, 3.2) um, so its route stage,
+which had begun, was stopped.
+
+The 5 markers lie at the input fence's east edge, where B-RT-AE's reroute
+also stood at 28 markers for two passes (Closure Round on Both Levels).
+
+Re-root stage
+-------------
+
+flow/dq_bank/reroot.tcl (stage 8_2_reroot, between the repair stage and
+the swap stage) acts on the repair stage's route. On its extraction it
+takes each inverter on a failing setup path whose tree, through buffers,
+has at least 32 loads and whose loads' median lies more than 40 um away;
+it removes the tree's buffers, takes the inverter's input from the net
+ahead of the buffers that feed it, moves it to the median, and lets design
+repair buffer the net again. Setup is then repaired by sizing and swaps and
+hold by buffers, as in the repair stage, on placement estimates; only new
+and changed cells are legalized, and the design is routed again as a
+whole. A first version kept the incremental global route of the repair
+stage and stopped with GRT-0703 at the first moved pin, so the stage makes
+a new global route of every net.
+
+On B-RT-AI it found one root, _54529_ (515 loads, 56 buffers), removed the
+56 buffers, and design repair put 7 buffers on the net. On placement
+estimates setup then read -56.1 ps and hold +2.9 ps; setup repair resized
+399 cells and swapped pins on 110 (-33.6 ps) and hold repair added 29
+buffers (+12.1 ps); 374 cells changed. The new global route had no
+overflow. Its detailed route was running when work stopped.
 
 Testbench
 =========
@@ -219,10 +289,10 @@ control mutants caught, with the three survivors of the pending list.
 Not run
 =======
 
-* The layouts of both outlines have not been rebuilt from the RTL of
-  71dc29a, so neither sign-off nor the reset sweep with routed delays has run
-  on it. make signoff runs the sweep on each outline's final netlist and
-  extraction.
+* Neither outline has a layout of the RTL of 71dc29a that meets timing and
+  routes clean (section 7), so neither sign-off nor the reset sweep with
+  routed delays has run on it. make signoff runs the sweep on each outline's
+  final netlist and extraction.
 * Icarus applies no timing check, so metastability is not simulated; the
   sweep shows which branch each register takes, not whether it resolves.
 * One clock phase was swept (pclk 925 ps after a clk edge).

@@ -111,6 +111,10 @@ B-RT-AI   dq_bank     71dc29a      32     8_1_grt   +9.7         0         -5.2 
 B-RT-AJ   dq_bank     71dc29a      32     place     -20.1        -213      -44.0     n/a       5749         n/a
 B-RT-AJ   dq_bank     71dc29a      32     7_cts     -55.5        -3310     -7.5      n/a       6225         n/a
 B-RT-AJ   dq_bank     71dc29a      32     8_1_grt   +10.2        0         -17.8     0         6245         n/a
+B-RT-AI   dq_bank     71dc29a      32     8_route   n/a          n/a       n/a       n/a       n/a          5,403 / not run
+B-RT-AI   dq_bank     71dc29a      32     8_2_eco   n/a          n/a       n/a       n/a       n/a          5 / not run
+B-RT-AI   dq_bank     71dc29a      32     final     -67.7        -1683     +7.2      n/a       6319         5 / not run
+B-RT-AJ   dq_bank     71dc29a      32     8_route   n/a          n/a       n/a       n/a       n/a          stopped
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -142,5 +146,6 @@ The records that follow explain the runs that decided something.
   build from an empty build folder: release_1_0.rst
 * The reset registers after release 1.0, the reset sweep, the partition's
   build on a new machine (C-RT-N), the top on the new RTL (B-RT-AG,
-  B-RT-AH) and the scan pins of the northern partitions (B-RT-AI, B-RT-AJ):
+  B-RT-AH), the scan pins of the northern partitions (B-RT-AI, B-RT-AJ),
+  and the full outline's route and its re-root stage (B-RT-AI):
   reset_registers.rst

@@ -32,9 +32,15 @@ caught at a reset edge could complete with a split outcome and a bridge command 
 (runs/reset_registers.rst, design review rows R5 to R7). The testbench, the documents and a new
 reset sweep on the top's netlist with delays follow the new RTL: the sweep fails 66 of 2,031
 trials on the synthesized netlist of the RTL before the change and passes all of them on that of
-`71dc29a`. The top's layouts of both outlines have not been rebuilt from this RTL, so every
-layout and sign-off figure below is release 1.0's, made from the RTL of `ebe537f`, and none is
-of main. The partition's RTL is unchanged; its stages, rebuilt from an empty folder on a new
+`71dc29a`. Neither outline has a layout of this RTL that meets timing and routes clean, so
+every layout and sign-off figure below is release 1.0's, made from the RTL of `ebe537f`, and
+none is of main. The full outline on this RTL (run B-RT-AI) reached its final stage with
+-67.7 ps of setup at SS on 45 endpoints and 5 router markers: the inverter of the crossbar's
+start select was placed at the south end of its 515 loads, so that path runs 96 um south and
+198 um north through 27 buffers. The stage `8_2_reroot` (flow/dq_bank/reroot.tcl, since
+`2674d3d`) moves such inverters to their loads, buffers their trees again and
+routes the design again; on B-RT-AI it read -33.6 ps on placement estimates before routing, and
+its route had not ended at the last commit (runs/reset_registers.rst, section 7). The partition's RTL is unchanged; its stages, rebuilt from an empty folder on a new
 machine at `71dc29a` (run C-RT-N), gave C-RT-M's figures and SIGNOFF PASS again (28 passed), but
 not C-RT-M's router passes, so its layout is a new one. Since `c3f706d` the scan pins of the
 chains of clusters 0 to 2 lie west of the partition column (doc/integration.rst, section 2),
@@ -122,8 +128,14 @@ Open (the first four items stand on signoff/pending with their figures):
   M3 straight across the partition column at global route, so the scan pins of every partition
   but the southmost now lie west of the column; with that, the full outline reached global
   route with no overflow, +9.7 ps of setup and -5.2 ps of hold (B-RT-AI), and the ceded outline
-  with none, +10.2 and -17.8 ps (B-RT-AJ, runs/reset_registers.rst, section 5). Their detailed
-  routes, repair and final stages, `make signoff` on all three levels and a new release remain.
+  with none, +10.2 and -17.8 ps (B-RT-AJ, runs/reset_registers.rst, section 5). B-RT-AI's final
+  stage then read -67.7 ps at SS with 5 router markers at the input fence's east edge, from a
+  misplaced select inverter that the new re-root stage moves (section 7); its route, and the
+  ceded outline's route, repair and re-root stages, `make signoff` on all three levels and a
+  new release remain.
+- flow/dq_bank/reroot.tcl repeats the legalization of changed cells and the removal of every
+  wire from flow/common/eco.tcl. Sharing them changes the repair stage's content stamp and so
+  reruns it, so they are to be shared at the next run of the repair stage.
 - model_check: the partition's timing models that the top reads are up to 37.2 ps optimistic
   against its flat timing, and the top's own models inherit that at the credit-return inputs
   and insert outputs (doc/integration.rst, Known limitations). `make model-calibrate` gives
