@@ -168,7 +168,8 @@ on the finished route.
 
 ## CI
 
-CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on clean clones of `f6896fd`,
+CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of `cd7192a`
+(beside the re-root stage's route), and before that on clean clones of `f6896fd`,
 the last commit that changed a test, a project script or the Makefile (29 minutes, beside the
 partition's stages), and of `cdf3638` (34 minutes, beside the top's stages), each with the reset
 sweep on the synthesized top (PASS, 2,031 trials). Later commits change the top's pin stage,
