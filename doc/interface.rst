@@ -239,8 +239,11 @@ high. The master must hold apb_paddr, apb_pwrite and apb_pwdata steady from the
 setup phase to the end of the access. apb_prdata and apb_pslverr are valid only
 in the cycle with apb_pready high. apb_prdata is 0 for writes and for errors.
 
-An access is judged at the first rising pclk edge of its access phase. Every
-access has at least one wait state, so apb_pready is low in the first cycle of
+An access is judged at the first rising pclk edge of its access phase at which
+the pclk side is out of the APB reset (from the fourth or fifth pclk edge after
+presetn rises). An access that starts in one of the first two pclk cycles after
+presetn rises can have up to two more wait states than this section and section
+9 give, and at most 13. Every access has at least one wait state, so apb_pready is low in the first cycle of
 the access phase. The number of wait states depends on the register:
 
 ========================================  ====================================
@@ -250,7 +253,10 @@ Read of ID or CTRL, write of ID           exactly 1
 Unmapped offset                           exactly 1, with apb_pslverr
 Other access refused for a core reset     exactly 1, with apb_pslverr, when
 (section 9)                               judged during the refusal, or 2 to
-                                          4 when judged before it
+                                          4 when judged before it (up to 13
+                                          when judged at one of the first
+                                          eight pclk edges after rst_n or
+                                          presetn rises)
 Other access (through the bridge)         2 to 6, or up to 13 when judged at
                                           one of the first eight pclk edges
                                           after rst_n or presetn rises, behind
@@ -328,9 +334,9 @@ Both resets are active low and asynchronous at the pins. Each is synchronized
 into its own domain and taken by a reset register of that domain, and every
 register behind it then resets synchronously from that register at the next
 edge. A reset register takes its reset at the first rising edge of its clock
-after the pin falls, or at the second when the pin falls less than 1.25 ns
-before the first, which is the constrained delay from either pin to the reset
-registers and port gates. Both clocks must run while either reset is asserted. Each reset must be held
+after the pin falls or, when the pin falls less than 1.25 ns before that edge,
+at that edge or the next. 1.25 ns is the constrained delay from either pin to
+the reset registers and port gates. Both clocks must run while either reset is asserted. Each reset must be held
 low for at least 32 clk cycles and at least 4 pclk cycles (40 ns). The resets
 can be asserted and released in any order and at any time relative to each
 other and to the clocks. When both are asserted together the block is in its
@@ -365,7 +371,8 @@ rises, every access that needs the core domain completes with apb_pslverr at
 unchanged. One judged at P2 or later has exactly 1 wait state. One judged
 before P2 completes normally if its apb_pready is registered at P1 or
 earlier, and otherwise completes at P2 with apb_pslverr, after 2, 3 or 4 wait
-states when judged at P1, one edge before or two edges before. The core may
+states when judged at P1, one edge before or two edges before, or up to 13
+when it waited behind the CTRL resend. The core may
 have executed such an access before its reset, but the reset clears what it
 changed, and the CTRL resend gives the core the unchanged CTRL. Reads of ID
 and CTRL and writes of ID complete normally during a core reset. An access
@@ -376,10 +383,6 @@ The pclk side's registers are reset at the edge after the one that takes
 presetn. The request to the core and the command it carries are loaded together, so
 that an access abandoned by presetn either reaches the core once with its own
 command or not at all, and no earlier command is executed again.
-
-An access may start in the first pclk cycle after presetn rises. It completes
-normally, after at most 13 wait states, because it waits for the APB reset
-synchronizer and reset register to release and then for the CTRL resend.
 
 ==================
 Requests that meet
