@@ -4,7 +4,7 @@
 export BUILD ?= build
 PYTHON       ?= python3
 
-.PHONY: all test test-model clean
+.PHONY: all test test-model test-sweep-reader clean
 all: test
 
 include $(wildcard mk/*.mk)
@@ -15,6 +15,10 @@ include $(wildcard mk/*.mk)
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
+# The reset sweep's log reader on cut-short and incomplete logs
+test-sweep-reader:
+	$(PYTHON) -m pytest -q tests/test_reset_sweep.py
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -22,7 +26,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 CI_JOBS    ?= 8
 
 .PHONY: ci ci-function ci-flow ci-early ci-cases ci-reset
-ci: test-model xcheck ci-function ci-flow ci-early ci-cases ci-reset
+ci: test-model test-sweep-reader xcheck ci-function ci-flow ci-early ci-cases ci-reset
 
 ci-function:
 	signoff run signoff/dq_bank.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci-bank-function

@@ -244,7 +244,7 @@ def write_sdf_files(folder, header, cells, groups, counts):
             f'{entries}   )\n  )\n )\n')
         counts["cells"] += 1
         counts["iopath"] += len(paths)
-    for number in set(groups.values()):
+    for number in texts:
         (folder / f"group{number}.sdf").write_text(header + "".join(texts.get(number, [])) + ")\n")
 
 
@@ -320,7 +320,9 @@ def timed_wrapper(module, instance, ports, paths):
     return wrapper, lines
 
 
-def grouped_netlist(text, library, copy, sdf_folder, group_size, timed, ports):
+# A group whose cells have no delay in the SDF (tie cells) gets no SDF file,
+# since Icarus refuses a DELAYFILE without a CELL.
+def grouped_netlist(text, library, copy, sdf_folder, group_size, timed, ports, delayed_cells):
     text = re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)
     match = re.search(r"(?s)\bmodule\s+dq_bank\b(.*?)\bendmodule\b", text)
     if not match:
@@ -368,7 +370,8 @@ def grouped_netlist(text, library, copy, sdf_folder, group_size, timed, ports):
         lines.append(f"module dq_bank_group{number} ({', '.join(ports.values())});")
         lines += declarations
         lines += body
-        lines.append(f'  initial $sdf_annotate("{sdf_folder}/group{number}.sdf");')
+        if any(instance in delayed_cells for _, instance, _ in members[first:first + group_size]):
+            lines.append(f'  initial $sdf_annotate("{sdf_folder}/group{number}.sdf");')
         lines.append("endmodule\n")
         connections = ", ".join(f".{port}({net})" for net, port in ports.items())
         instances.append(f"  dq_bank_group{number} group{number} ({connections});")
@@ -456,6 +459,51 @@ def parse_trial(line):
     return fields
 
 
+REQUIRED_FIELDS = {"edge": ("edge_ps", "pready_delay_ps", "last_ps"),
+                   "reference": ("offset_ps",),
+                   "trial": ("offset_ps",)}
+
+
+# The trial lines of one part's log, into rows, edges and delays; every
+# line that names no case of the run, every trial missing from the part's
+# share and every case that did not finish is a problem.
+def read_part_log(part, log, lines, cases, jobs, arguments, rows, edges, delays, problems):
+    expected = {}
+    for line in lines:
+        fields = dict(re.findall(r"(\w+)=(\S+)", line.split(" verdict=")[0]))
+        case = fields.get("case")
+        kind = line.split(" ", 1)[0]
+        if kind in REQUIRED_FIELDS and (case not in rows or any(key not in fields for key in REQUIRED_FIELDS[kind])):
+            problems.append(f"part {part}: line not read: {line}")
+            continue
+        if line.startswith("edge "):
+            edges[case].add(int(fields["edge_ps"]))
+            delays.add(int(fields["pready_delay_ps"]))
+            last = int(fields["last_ps"])
+            expected[case] = {("P", offset) for offset in
+                              offsets(arguments.first_ps, last, arguments.step_ps)[part::jobs]}
+            expected[case] |= {("P-10ns", offset) for offset in
+                               offsets(arguments.previous_first_ps, last, arguments.previous_step_ps)[part::jobs]}
+        elif line.startswith("SWEEP SKIPPED") or "edge moved" in line:
+            problems.append(f"part {part}: {line}")
+        elif line.startswith("reference "):
+            row = parse_trial(line)
+            if row["verdict"] != "pass":
+                problems.append(f"part {part}: reference trial of {case} {row['verdict']}")
+        elif line.startswith("trial "):
+            row = parse_trial(line)
+            rows[case].append(row)
+            expected.get(case, set()).discard((row.get("edge"), int(row["offset_ps"])))
+    for case in cases:
+        if case not in expected:
+            problems.append(f"part {part}: no reference trial for {case}, see {log}")
+        elif expected[case]:
+            problems.append(f"part {part}: {len(expected[case])} trials of {case} missing, see {log}")
+        elif not any(line == f"SWEEP DONE case={case}" or line.startswith(f"SWEEP DONE case={case} ")
+                     for line in lines):
+            problems.append(f"part {part}: {case} did not finish, see {log}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -525,7 +573,8 @@ def main():
         simulated = out / "dq_bank_grouped.v"
         sdf_folder = out / "sdf"
         ports = module_ports([partition.read_text()] + [path.read_text() for path in models])
-        groups = grouped_netlist(text, library, simulated, sdf_folder, GROUP_SIZE, timed, ports)
+        groups = grouped_netlist(text, library, simulated, sdf_folder, GROUP_SIZE, timed, ports,
+                                 {instance for _, instance, _ in cells})
         write_sdf_files(sdf_folder, header, cells, groups, counts)
         wrapped = ", ".join(f"{name} {count}" for name, count in sorted(counts["timed"].items()))
         print(f"delays: {counts['iopath']} paths in {counts['cells']} cells, "
@@ -573,36 +622,7 @@ def main():
         unmatched = [line for line in lines if line.startswith("SDF ERROR")]
         if unmatched:
             problems.append(f"part {part}: {len(unmatched)} SDF entries not annotated, first: {unmatched[0]}")
-        expected = {}
-        for line in lines:
-            fields = dict(re.findall(r"(\w+)=(\S+)", line.split(" verdict=")[0]))
-            case = fields.get("case")
-            if line.startswith("edge "):
-                edges[case].add(int(fields["edge_ps"]))
-                delays.add(int(fields["pready_delay_ps"]))
-                last = int(fields["last_ps"])
-                expected[case] = {("P", offset) for offset in
-                                  offsets(arguments.first_ps, last, arguments.step_ps)[part::jobs]}
-                expected[case] |= {("P-10ns", offset) for offset in
-                                   offsets(arguments.previous_first_ps, last, arguments.previous_step_ps)[part::jobs]}
-            elif line.startswith("SWEEP SKIPPED") or "edge moved" in line:
-                problems.append(f"part {part}: {line}")
-            elif line.startswith("reference "):
-                row = parse_trial(line)
-                if row["verdict"] != "pass":
-                    problems.append(f"part {part}: reference trial of {case} {row['verdict']}")
-            elif line.startswith("trial "):
-                row = parse_trial(line)
-                rows[case].append(row)
-                expected.get(case, set()).discard((row.get("edge"), int(row["offset_ps"])))
-        for case in cases:
-            if case not in expected:
-                problems.append(f"part {part}: no reference trial for {case}, see {log}")
-            elif expected[case]:
-                problems.append(f"part {part}: {len(expected[case])} trials of {case} missing, see {log}")
-            elif not any(line == f"SWEEP DONE case={case}" or line.startswith(f"SWEEP DONE case={case} ")
-                         for line in lines):
-                problems.append(f"part {part}: {case} did not finish, see {log}")
+        read_part_log(part, log, lines, cases, jobs, arguments, rows, edges, delays, problems)
     for case in cases:
         if len(edges[case]) > 1:
             problems.append(f"{case}: edge P differs between parts {sorted(edges[case])}")
