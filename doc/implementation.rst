@@ -46,10 +46,15 @@ Stage  Database     Work
                     its guides to no marker (at most 30 passes at the
                     top)
 8      8_2_reroot   Inverters on failing paths placed far from their
-                    trees' loads moved to them and their trees buffered
-                    again, setup and hold repair, new global route and
-                    detailed route of the whole design (top; the
-                    repair stage's route is kept where there is none)
+                    trees' loads moved to them, and their trees and
+                    those of nets over the slew limit built again by
+                    the loads' positions, setup and hold repair, new
+                    global route and detailed route of the whole
+                    design (top; the repair stage's route is kept
+                    where there is none)
+8      8_2_markers  Nets with a wire near a marker that the detailed
+                    route left, routed again with the rest kept, in
+                    up to three rounds of wider windows (top)
 8      8_3_swaps    Threshold swaps for setup, launch and capture clocks
                     and slew, chosen on the extraction of the finished
                     route (top)

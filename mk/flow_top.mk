@@ -51,7 +51,7 @@ BANK_SCRIPTS   = flow/dq_bank/setup.tcl flow/dq_bank/flow.sdc constraints/dq_ban
 BANK_EARLY     = flow/dq_bank/config.mk flow/common/stage.tcl flow/common/platform.tcl $(BANK_SCRIPTS)
 BANK_LATE      = flow/dq_bank/open.tcl flow/dq_bank/settings.tcl $(BANK_EARLY)
 
-.PHONY: bank-synth bank-floorplan bank-pins bank-scan bank-pdn bank-place bank-tree bank-cts bank-grt bank-reroot \
+.PHONY: bank-synth bank-floorplan bank-pins bank-scan bank-pdn bank-place bank-tree bank-cts bank-grt bank-reroot bank-markers \
         bank-route bank-eco bank-final bank-gds bank-check clean-bank
 
 # ----------------------------------------------------------------------------
@@ -161,6 +161,7 @@ bank-grt:       $(BANK_STAGES)/8_1_grt.odb
 bank-route:     $(BANK_STAGES)/8_route.odb
 bank-eco:       $(BANK_STAGES)/8_2_eco.odb
 bank-reroot:    $(BANK_STAGES)/8_2_reroot.odb
+bank-markers:   $(BANK_STAGES)/8_2_markers.odb
 bank-final:     $(BANK_STAGES)/final.odb
 bank-gds:       $(BANK_STAGES)/final.gds
 
@@ -204,18 +205,25 @@ $(BANK_STAMPS)/8_2_reroot: FORCE
 $(BANK_STAGES)/8_2_reroot.odb: $(BANK_STAGES)/8_2_eco.odb $(BANK_STAMPS)/8_2_reroot
 	$(call bank_run,flow/dq_bank/reroot.tcl,8_2_reroot)
 
+# The nets at the router's last markers are routed again, the rest kept.
+$(BANK_STAMPS)/8_2_markers: FORCE
+	$(call stamp,flow/dq_bank/markers.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
+
+$(BANK_STAGES)/8_2_markers.odb: $(BANK_STAGES)/8_2_reroot.odb $(BANK_STAMPS)/8_2_markers
+	$(call bank_run,flow/dq_bank/markers.tcl,8_2_markers)
+
 # The threshold swaps of the final stage are chosen on the extraction of
 # the finished route, in a session of their own.
 $(BANK_STAMPS)/8_3_swaps: FORCE
 	$(call stamp,flow/dq_bank/swap.tcl flow/dq_bank/swap_list.tcl flow/common/route.tcl flow/common/eco.tcl flow/common/repair.tcl $(BANK_LATE),$(BANK_SETTINGS))
 
-$(BANK_STAGES)/8_3_swaps.txt: $(BANK_STAGES)/8_2_reroot.odb $(BANK_STAMPS)/8_3_swaps
+$(BANK_STAGES)/8_3_swaps.txt: $(BANK_STAGES)/8_2_markers.odb $(BANK_STAMPS)/8_3_swaps
 	$(call bank_run,flow/dq_bank/swap.tcl,8_3_swaps)
 
 $(BANK_STAMPS)/9_final: FORCE
 	$(call stamp,flow/dq_bank/final.tcl flow/dq_bank/swap_list.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
 
-$(BANK_STAGES)/final.odb: $(BANK_STAGES)/8_2_reroot.odb $(BANK_STAGES)/8_3_swaps.txt $(BANK_STAMPS)/9_final
+$(BANK_STAGES)/final.odb: $(BANK_STAGES)/8_2_markers.odb $(BANK_STAGES)/8_3_swaps.txt $(BANK_STAMPS)/9_final
 	$(call bank_run,flow/dq_bank/final.tcl,9_final)
 
 $(BANK_STAGES)/final.def: $(BANK_STAGES)/final.odb

@@ -8,7 +8,7 @@ source $::env(PROJECT_DIR)/flow/common/repair.tcl
 source $::env(PROJECT_DIR)/flow/dq_bank/swap_list.tcl
 
 set ::clock_tree_built 1
-open_bank_stage 8_2_reroot
+open_bank_stage 8_2_markers
 
 # ----------------------------------------------------------------------------
 # Threshold swaps on the extracted route
