@@ -146,7 +146,7 @@ pictures:
 pictures-final:
 	$(call picture,$(BUILD)/dq_cluster/final.odb,doc/images/dq_cluster_final.png,1600,400,,-rd metals=1)
 	$(call picture,$(BUILD)/dq_bank/full/final.odb,doc/images/dq_bank_final.png,900,600,$(COMMA)$(abspath $(BUILD)/dq_cluster/views/dq_cluster.lef),-rd metals=1)
-	$(call picture,$(BUILD)/dq_bank/full/8_2_eco.odb,doc/images/dq_bank_route.png,900,600,$(COMMA)$(abspath $(BUILD)/dq_cluster/views/dq_cluster.lef),-rd metals=1)
+	$(call picture,$(BUILD)/dq_bank/full/8_2_markers.odb,doc/images/dq_bank_route.png,900,600,$(COMMA)$(abspath $(BUILD)/dq_cluster/views/dq_cluster.lef),-rd metals=1)
 
 COMMA := ,
 

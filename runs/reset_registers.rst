@@ -274,7 +274,105 @@ On B-RT-AI it found one root, _54529_ (515 loads, 56 buffers), removed the
 estimates setup then read -56.1 ps and hold +2.9 ps; setup repair resized
 399 cells and swapped pins on 110 (-33.6 ps) and hold repair added 29
 buffers (+12.1 ps); 374 cells changed. The new global route had no
-overflow. Its detailed route was running when work stopped.
+overflow. Its detailed route (30 passes) ended with 2 markers, after work
+had stopped; the swap stage then made 2 threshold swaps, and the final
+stage read setup +10.9 ps at SS and hold +9.6 ps at FF, 46,689 cells,
+6,320.0 um2 and 11.7% SLVT (from 11:56 on 2026-12-28).
+
+signoff run of that layout (6 jobs, 59 minutes, log not kept) passed 28
+checks, setup +10.9 ps and hold +7.0 ps among them, and failed two:
+
+* routing: the router's 2 markers, M3 spacing of _02010_ and _23514_ to
+  a VSS via pad at x = 17.633 um, y = 142.6 and 143.7 um, at the input
+  fence's east edge again;
+* electrical: 20 to 25 pins over the 320 ps slew limit in each corner and
+  mode. The scan_mode net's BUFx2 (wire26880) drove the four partitions'
+  pins, up to 300 um away, with 523.4 ps at SS: the repair stage's design
+  repair, on extraction, had put its three buffers beside the port buffer.
+  The re-rooted net's last 74 loads read up to 409.6 ps at SS on one
+  BUFx24 (load_slew28178): design repair on placement estimates had put 7
+  buffers on 515 loads.
+
+The reset sweep on that final netlist and extraction stopped with a
+Python KeyError on a line that the stop had cut short, and Icarus refused
+the SDF of one group of 256 tie cells (a DELAYFILE without a CELL);
+scripts/reset_sweep/reset_sweep.py now writes no SDF for a group without
+delays and reports a line that it cannot read as a failure. Run again with
+that change (make reset-sweep, 4 jobs, 21 minutes), the sweep on that
+netlist and extraction passed all 2,337 trials, the first run with routed
+wire delays: 46,689 cells with 101,187 arcs, pclk to apb_pready 234 ps.
+The CTRL write and the STATUS read complete normally when rst_n falls
+anywhere from 1,000 ps before P to 254 ps after it; around the edge 10 ns
+earlier they are refused when rst_n falls before 50 ps after that edge
+and complete normally when it falls later. The bridge transfer is dropped
+when presetn falls more than 476 ps before P and executed when it falls
+later, and dropped in the whole window around the edge 10 ns earlier.
+
+Trees built by position
+-----------------------
+
+The re-root stage now builds the trees itself (build_tree in
+flow/dq_bank/reroot.tcl): the loads are split in two along the longer side
+of their box until a group has at most 32 loads within 40 um (half
+perimeter), a BUFx8 goes to each group's centroid, and the buffers are
+grouped again by 8 within 100 um under BUFx12s until a round adds none; a
+load still farther than 100 um from the driver gets a BUFx12 every 100 um.
+The same is done for every net that the extraction finds over its slew
+limit (scan_mode free), from the net ahead of its buffers; a port's own
+buffer stays. Design repair runs after it with scan_mode free.
+
+On the repair stage's database of B-RT-AI (run B-RT-AK) the stage found
+the same root and one slew net (scan_mode): the select's tree got 20
+buffers and scan_mode's 12 in place of its 3, and design repair added
+none. Setup read -56.1 ps and hold +2.9 ps on placement estimates, and
+after setup repair (392 cells resized, pins swapped on 109) and 29 hold
+buffers -33.6 ps and +12.1 ps; 395 cells changed.
+
+Marker stage
+------------
+
+flow/dq_bank/markers.tcl (stage 8_2_markers, between the re-root stage
+and the swap stage) reads the re-root stage's router report, takes the
+wires off every signal net with a shape within 0.5 um of a marker, and
+routes those nets again in detail with the rest kept (10 passes); a round
+that leaves markers is followed by one with twice the window, up to three
+rounds. Around B-RT-AI's two markers, on its final database, a window of
+1 um held 209 nets and one of 2 um 407.
+
+B-RT-AK
+-------
+
+B-RT-AK is B-RT-AI's repair-stage database taken on through the re-root
+stage with trees built by position (flow of 140b0db, 8 threads, same
+machine and build folder, from 17:00 on 2026-12-28). Its figures are
+listed in the following table.
+
+=========================  =============================================
+Stage                      B-RT-AK
+=========================  =============================================
+Re-root                    one root (_54529_, 20 tree buffers) and one
+                           slew net (scan_mode, 12); -33.6 ps and +12.1
+                           ps on placement estimates, 395 cells changed;
+                           new global route with no overflow
+Detailed route             24,773, 6,117, 5,335, 775 ... 6, 1, 1, 1, 0
+                           markers: none after 20 passes (1 hour 12
+                           minutes, 24.5 GB peak)
+Marker stage               no marker to work on; the database is kept
+Swap stage                 11 threshold swaps (+5.7 ps at SS before them)
+Final stage                setup +8.7 ps at SS, TNS 0, hold +7.7 ps at
+                           FF; 46,711 cells, 6,322.4 um2, 11.7% SLVT
+=========================  =============================================
+
+The reset sweep on its final netlist and extraction (make reset-sweep, 4
+jobs, 30 minutes) passed all 2,337 trials with the same outcomes as
+above, except that the bridge transfer is executed from 480 ps before P
+(pclk to apb_pready 235 ps).
+
+signoff run of its final database (6 jobs, from 18:28 on 2026-12-28, 51
+minutes) gave SIGNOFF PASS dq_bank-full with 30 checks passed and 4 not
+applicable: setup +8.7 ps at SS and hold +6.3 ps at FF, every slew within
+its limit, no router marker, the kit deck on 157 of the die's 782 windows,
+and 6,345.1 um2 of cell area and 190.23 mW in its figures.
 
 Testbench
 =========
@@ -289,9 +387,9 @@ control mutants caught, with the three survivors of the pending list.
 Not run
 =======
 
-* Neither outline has a layout of the RTL of 71dc29a that meets timing and
-  routes clean (section 7), so neither sign-off nor the reset sweep with
-  routed delays has run on it. make signoff runs the sweep on each outline's
+* The ceded outline has no layout of the RTL of 71dc29a that meets timing
+  and routes clean yet, so neither its sign-off nor the reset sweep on its
+  routed delays has run. make signoff runs the sweep on each outline's
   final netlist and extraction.
 * Icarus applies no timing check, so metastability is not simulated; the
   sweep shows which branch each register takes, not whether it resolves.
@@ -301,4 +399,5 @@ Not run
   from a port, partition or macro, into each load; a wire from a port to a
   flop's data pin is lost. The SDF's conditional arcs are merged into one
   arc with the largest delays. Neither matters on the synthesized netlists,
-  which have no wires, and neither has been tried on an extraction.
+  which have no wires; on the extractions of B-RT-AI and B-RT-AK, 3,771
+  nets were folded into their loads and 521 loads had no arc to fold into.

@@ -115,6 +115,12 @@ B-RT-AI   dq_bank     71dc29a      32     8_route   n/a          n/a       n/a  
 B-RT-AI   dq_bank     71dc29a      32     8_2_eco   n/a          n/a       n/a       n/a       n/a          5 / not run
 B-RT-AI   dq_bank     71dc29a      32     final     -67.7        -1683     +7.2      n/a       6319         5 / not run
 B-RT-AJ   dq_bank     71dc29a      32     8_route   n/a          n/a       n/a       n/a       n/a          stopped
+B-RT-AI   dq_bank     71dc29a      32     reroot    n/a          n/a       n/a       n/a       n/a          2 / not run
+B-RT-AI   dq_bank     71dc29a      32     final     +10.9        0         +9.6      n/a       6320         2 / 0
+B-RT-AJ   dq_bank     71dc29a      32     8_route   n/a          n/a       n/a       n/a       n/a          5,081 / not run
+B-RT-AJ   dq_bank     71dc29a      32     8_2_eco   n/a          n/a       n/a       n/a       n/a          4 / not run
+B-RT-AK   dq_bank     71dc29a      32     reroot    n/a          n/a       n/a       0         n/a          0 / not run
+B-RT-AK   dq_bank     71dc29a      32     final     +8.7         0         +7.7      n/a       6322         0 / 0
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -147,5 +153,5 @@ The records that follow explain the runs that decided something.
 * The reset registers after release 1.0, the reset sweep, the partition's
   build on a new machine (C-RT-N), the top on the new RTL (B-RT-AG,
   B-RT-AH), the scan pins of the northern partitions (B-RT-AI, B-RT-AJ),
-  and the full outline's route and its re-root stage (B-RT-AI):
-  reset_registers.rst
+  the full outline's route and its re-root stage (B-RT-AI), and the trees
+  built by position and the marker stage (B-RT-AK): reset_registers.rst

@@ -9,7 +9,7 @@ placed four times) with a 32-entry collapsing queue, four 64x64 payload banks an
 pick. Control and status are on APB3 at 100 MHz. The block comes in two outlines of the same
 netlist: full (336.15 x 224.10 um) and ceded (336.15 x 206.172 um, the north 8% given up).
 
-![Top of the full outline after its repair stage's reroute (B-RT-AD, no router marker), without
+![Top of the full outline after its re-root and marker stages (B-RT-AK, no router marker), without
 the power-only M8/M9 mesh, made by scripts/layout_picture.py: the input band along the west edge,
 the group-buffer macros in two columns, the top's logic, and the four partitions' abstracts in
 one column at the east](doc/images/dq_bank_route.png)
@@ -25,26 +25,29 @@ the sign-off figures (runs/signoff.csv).
 
 ## State of main
 
-**Main is not signed off.** Its RTL has changed once since release 1.0: commit `71dc29a` gives
-each clock domain a reset register, because the asynchronous assert of the reset synchronizers
-reached registers that the reset does not clear through different logic, so that an APB access
-caught at a reset edge could complete with a split outcome and a bridge command could run twice
-(runs/reset_registers.rst, design review rows R5 to R7). The testbench, the documents and a new
-reset sweep on the top's netlist with delays follow the new RTL: the sweep fails 66 of 2,031
-trials on the synthesized netlist of the RTL before the change and passes all of them on that of
-`71dc29a`. Neither outline has a layout of this RTL that meets timing and routes clean, so
-every layout and sign-off figure below is release 1.0's, made from the RTL of `ebe537f`, and
-none is of main. The full outline on this RTL (run B-RT-AI) reached its final stage with
--67.7 ps of setup at SS on 45 endpoints and 5 router markers: the inverter of the crossbar's
-start select was placed at the south end of its 515 loads, so that path runs 96 um south and
-198 um north through 27 buffers. The stage `8_2_reroot` (flow/dq_bank/reroot.tcl, since
-`2674d3d`) moves such inverters to their loads, buffers their trees again and
-routes the design again; on B-RT-AI it read -33.6 ps on placement estimates before routing, and
-its route had not ended at the last commit (runs/reset_registers.rst, section 7). The partition's RTL is unchanged; its stages, rebuilt from an empty folder on a new
-machine at `71dc29a` (run C-RT-N), gave C-RT-M's figures and SIGNOFF PASS again (28 passed), but
-not C-RT-M's router passes, so its layout is a new one. Since `c3f706d` the scan pins of the
-chains of clusters 0 to 2 lie west of the partition column (doc/integration.rst, section 2),
-where release 1.0 has them under it.
+**Main is not released, and of its three levels the ceded outline is not yet signed off.** Its
+RTL has changed once since release 1.0: commit `71dc29a` gives each clock domain a reset
+register, because the asynchronous assert of the reset synchronizers reached registers that the
+reset does not clear through different logic, so that an APB access caught at a reset edge could
+complete with a split outcome and a bridge command could run twice (runs/reset_registers.rst,
+design review rows R5 to R7). The testbench, the documents and a reset sweep on the top's
+netlist with delays follow the new RTL: the sweep fails 66 of 2,031 trials on the synthesized
+netlist of the RTL before the change and passes all of them on that of `71dc29a`.
+
+On this RTL the full outline is signed off: run B-RT-AK (flow of `140b0db`) gave **SIGNOFF PASS
+dq_bank-full (30 passed, 4 not applicable)** with +8.7 ps of setup at SS and +6.3 ps of hold at
+FF, no router marker, and the reset sweep on its final netlist and extraction passed all 2,337
+trials (runs/reset_registers.rst, section 7). Its first route (B-RT-AI) had put the inverter of
+the crossbar's start select at the south end of its 515 loads; the re-root stage (`8_2_reroot`)
+moves such inverters to their loads and now builds their trees, and those of nets over the slew
+limit, by the loads' positions, and the marker stage (`8_2_markers`) routes the nets at any
+marker that the route leaves again (none in B-RT-AK). The ceded outline (B-RT-AJ) was at its
+re-root stage at the last commit. The partition's RTL is unchanged; its stages, rebuilt from an
+empty folder on a new machine at `71dc29a` (run C-RT-N), gave C-RT-M's figures and SIGNOFF PASS
+again (28 passed), but not C-RT-M's router passes, so its layout is a new one. Since `c3f706d`
+the scan pins of the chains of clusters 0 to 2 lie west of the partition column
+(doc/integration.rst, section 2), where release 1.0 has them under it. The tables below are
+release 1.0's, made from the RTL of `ebe537f`, until a release of this RTL.
 
 ## Release 1.0
 
@@ -120,19 +123,14 @@ views of all three levels (`make views`); the idle latency on both outlines' fin
 the project's scripts (scan shift, flat timing, targets, pin comparison, model check, model
 calibration, latency, sizing, reset sweep), each seen to fail on a bad input; release 1.0; CI.
 
-Open (the first four items stand on signoff/pending with their figures):
+Open (the items named by a pending row stand on signoff/pending with their figures):
 
-- layout_reset_registers: the top's layouts of both outlines, their sign-off and the reset sweep
-  on their routed netlists have not been made from the RTL of `71dc29a`. The first runs on it
-  (B-RT-AG full, B-RT-AH ceded) left the chain from u_cluster0's scan_out[3] to its south port on
-  M3 straight across the partition column at global route, so the scan pins of every partition
-  but the southmost now lie west of the column; with that, the full outline reached global
-  route with no overflow, +9.7 ps of setup and -5.2 ps of hold (B-RT-AI), and the ceded outline
-  with none, +10.2 and -17.8 ps (B-RT-AJ, runs/reset_registers.rst, section 5). B-RT-AI's final
-  stage then read -67.7 ps at SS with 5 router markers at the input fence's east edge, from a
-  misplaced select inverter that the new re-root stage moves (section 7); its route, and the
-  ceded outline's route, repair and re-root stages, `make signoff` on all three levels and a
-  new release remain.
+- layout_reset_registers: the ceded outline's layout of the RTL of `71dc29a` and its sign-off,
+  the reset sweep on its routed netlist, and a release of this RTL. The full outline is signed
+  off on it (B-RT-AK, SIGNOFF PASS, sweep PASS); the ceded outline (B-RT-AJ) reached global route
+  with no overflow, +10.2 ps of setup and -17.8 ps of hold, and its repair stage left 4 router
+  markers; its re-root stage was running at the last commit (runs/reset_registers.rst,
+  section 7).
 - flow/dq_bank/reroot.tcl repeats the legalization of changed cells and the removal of every
   wire from flow/common/eco.tcl. Sharing them changes the repair stage's content stamp and so
   reruns it, so they are to be shared at the next run of the repair stage.
@@ -149,8 +147,9 @@ Open (the first four items stand on signoff/pending with their figures):
   empty folder in a second clean clone of `ca227ad`, gave the released partition's layout
   (strmcmp: identical), final netlist, DEF, abstract and three timing models byte for byte
   (runs/release_1_0.rst, section 3); the top's stages were not run from an empty folder.
-- The last endpoint of each outline (+4.0 and +3.9 ps) still passes a chain of seven buffers on
-  the crossbar's select net; a tree there needs a new placement.
+- In release 1.0's layouts the last endpoint of each outline (+4.0 and +3.9 ps) passes a chain
+  of seven buffers on the crossbar's select net. In B-RT-AK the re-root stage built that net's
+  inverted tree again by its loads' positions (20 buffers).
 
 ## How it was closed
 
