@@ -49,6 +49,21 @@ the scan pins of the chains of clusters 0 to 2 lie west of the partition column
 (doc/integration.rst, section 2), where release 1.0 has them under it. The tables below are
 release 1.0's, made from the RTL of `ebe537f`, until a release of this RTL.
 
+The full outline on main's RTL (B-RT-AK, flow of `140b0db`; sign-off recorded in
+runs/signoff.csv, scripts run on the same databases in the working build):
+
+| Figure | B-RT-AK | Source |
+|---|---|---|
+| Sign-off | SIGNOFF PASS (30 passed, 4 not applicable) | signoff run |
+| Setup, func, SS / hold, FF | +8.7 ps / +6.3 ps | signoff slack |
+| Flat timing, crossings | +63.7 ps setup, +17.2 ps hold | `make flat-timing` |
+| Static IR drop, top / with the partition | 1.194% / 1.690% VDD, 1.169% / 1.641% VSS | `make targets` |
+| SLVT share | 11.6% of the top (6.5% of the block) | `make targets` |
+| Idle latency | 7 cycles | `make latency` |
+| Scan chains | 21 of 21 shift (13,506 scan flops) | `make scan-sim` |
+| Reset sweep, routed delays | 2,337 of 2,337 trials pass | `make reset-sweep` |
+| Cell area, power | 6,345.1 um2, 190.2 mW | signoff figures |
+
 ## Release 1.0
 
 **Release 1.0 is commit `ca227ad` (tag v1.0), and all three levels are signed off under the release
