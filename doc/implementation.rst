@@ -52,9 +52,11 @@ Stage  Database     Work
                     global route and detailed route of the whole
                     design (top; the repair stage's route is kept
                     where there is none)
-8      8_2_markers  Nets with a wire near a marker that the detailed
-                    route left, routed again with the rest kept, in
-                    up to three rounds of wider windows (top)
+8      8_2_markers  Nets at the markers that the detailed route left,
+                    routed again with the rest kept: first the nets
+                    that the markers name, then those within 0.5 um,
+                    each round kept only if it leaves fewer markers
+                    (top)
 8      8_3_swaps    Threshold swaps for setup, launch and capture clocks
                     and slew, chosen on the extraction of the finished
                     route (top)

@@ -333,11 +333,19 @@ Marker stage
 
 flow/dq_bank/markers.tcl (stage 8_2_markers, between the re-root stage
 and the swap stage) reads the re-root stage's router report, takes the
-wires off every signal net with a shape within 0.5 um of a marker, and
-routes those nets again in detail with the rest kept (10 passes); a round
-that leaves markers is followed by one with twice the window, up to three
-rounds. Around B-RT-AI's two markers, on its final database, a window of
-1 um held 209 nets and one of 2 um 407.
+wires off nets at its markers and routes them again in detail with the
+rest kept. Its first version (140b0db) took every signal net with a shape
+within 0.5 um of a marker and doubled the window for each further round.
+Around B-RT-AI's two markers, on its final database, a window of 1 um held
+209 nets and one of 2 um 407. On B-RT-AJ's re-root route (2 markers,
+M3 spacing to VSS and an M2 short at x = 17.6 um, y = 159 to 162 um) its
+first round took 151 nets, and the router stood at 723 markers after its
+first pass and at 94 after its eighth, all within x = 10 to 20 um and y =
+150 to 170 um, at 2 to 5 minutes and 22 GB a pass; the run was stopped.
+The stage now reroutes first only the nets that the markers name, and then
+those within 0.5 um, and keeps a round only if it leaves fewer markers
+than it found; otherwise the last kept database (or the re-root stage's)
+stands.
 
 B-RT-AK
 -------

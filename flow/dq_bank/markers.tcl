@@ -5,18 +5,20 @@
 # markers that its last passes no longer move: B-RT-AI kept 2 from pass 21
 # to pass 30 (M3 spacing of two nets to a VSS via pad at the input fence's
 # east edge, x = 17.6 um), and its repair stage 5 at the same place. Here
-# the nets that have a wire inside a window around each marker lose their
-# wires, and the detailed router routes them again while every other net
-# keeps its route. A round that leaves markers is followed by one with a
-# window twice as wide, up to marker_rounds rounds; the markers that remain
-# stay in the stage's report and figure.
+# the nets at the markers lose their wires, and the detailed router routes
+# them again while every other net keeps its route: first the signal nets
+# that the markers name, then, if markers remain, every signal net with a
+# wire within marker_window_um of one. A round is kept only if it leaves
+# fewer markers than it found; otherwise the stage ends with the database of
+# the last round that did (or the re-root stage's). B-RT-AJ's first version
+# of this stage, which began with the 0.5 um window (151 nets around 2
+# markers), stood at 94 markers after 8 passes.
 source $::env(PROJECT_DIR)/flow/dq_bank/open.tcl
 source $::env(PROJECT_DIR)/flow/common/route.tcl
 
 set ::clock_tree_built 1
 open_bank_stage 8_2_reroot
 
-set marker_rounds      3
 set marker_window_um   0.5
 set marker_iterations  10
 
@@ -69,6 +71,9 @@ proc nets_at_markers {markers window_um} {
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
+  if {$window_um < 0} {
+    return [dict values $chosen]
+  }
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     $paths begin [$net getWire]
@@ -98,13 +103,22 @@ proc nets_at_markers {markers window_um} {
 }
 
 set report $stage_dir/reports/8_2_reroot.drc.rpt
-set window $marker_window_um
-for {set round 1} {$round <= $marker_rounds} {incr round} {
+set best [llength [read_markers $report]]
+puts "markers: $best in $report"
+set saved 0
+set round 0
+foreach window [list "" $marker_window_um] {
+  if {$best == 0} break
+  incr round
   set markers [read_markers $report]
-  puts "markers round $round: [llength $markers] markers in $report"
-  if {[llength $markers] == 0} break
-  set nets [nets_at_markers $markers $window]
-  puts [format "markers round %d: %d nets within %.1f um rerouted" $round [llength $nets] $window]
+  if {$window eq ""} {
+    set nets [nets_at_markers $markers -1]
+    puts [format "markers round %d: %d nets named by %d markers rerouted" $round [llength $nets] [llength $markers]]
+  } else {
+    set nets [nets_at_markers $markers $window]
+    puts [format "markers round %d: %d nets within %.1f um of %d markers rerouted" \
+      $round [llength $nets] $window [llength $markers]]
+  }
   global_route -start_incremental
   foreach net $nets {
     odb::dbWire_destroy [$net getWire]
@@ -112,8 +126,17 @@ for {set round 1} {$round <= $marker_rounds} {incr round} {
   global_route -end_incremental -allow_congestion
   route_in_detail 8_2_markers_$round $marker_iterations
   set report $stage_dir/reports/8_2_markers_$round.drc.rpt
-  set window [expr {$window * 2}]
+  set count [llength [read_markers $report]]
+  if {$count >= $best} {
+    puts "markers round $round: $count markers, not fewer than $best; the last kept database stands"
+    break
+  }
+  set best $count
+  save_stage 8_2_markers
+  set saved 1
 }
-set remaining [llength [read_markers $report]]
-puts [format "figure %-16s %s" router_violations $remaining]
-save_stage 8_2_markers
+if {!$saved} {
+  file copy -force $stage_dir/8_2_reroot.odb $stage_dir/8_2_markers.odb
+}
+puts [format "figure %-16s %s" marker_rounds $round]
+puts [format "figure %-16s %s" router_violations $best]
