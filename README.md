@@ -182,8 +182,11 @@ on the finished route.
 
 ## CI
 
-CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of `cd7192a`
-(beside the re-root stage's route), and before that on clean clones of `f6896fd`,
+CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of `59664da`
+(25 minutes, beside the ceded outline's route and a sign-off run), the last commit that changed
+a test, a project script or the Makefile; later commits change the top's marker stage, which
+CI does not run, records and documents. Before that it passed on clean clones of `cd7192a`
+(beside the re-root stage's route), `f6896fd`,
 the last commit that changed a test, a project script or the Makefile (29 minutes, beside the
 partition's stages), and of `cdf3638` (34 minutes, beside the top's stages), each with the reset
 sweep on the synthesized top (PASS, 2,031 trials). Later commits change the top's pin stage,
