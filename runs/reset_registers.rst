@@ -376,11 +376,74 @@ jobs, 30 minutes) passed all 2,337 trials with the same outcomes as
 above, except that the bridge transfer is executed from 480 ps before P
 (pclk to apb_pready 235 ps).
 
-signoff run of its final database (6 jobs, from 18:28 on 2026-12-28, 51
+signoff run of B-RT-AK's final database (6 jobs, from 18:28 on 2026-12-28, 51
 minutes) gave SIGNOFF PASS dq_bank-full with 30 checks passed and 4 not
 applicable: setup +8.7 ps at SS and hold +6.3 ps at FF, every slew within
 its limit, no router marker, the kit deck on 157 of the die's 782 windows,
 and 6,345.1 um2 of cell area and 190.23 mW in its figures.
+
+B-RT-AJ
+-------
+
+B-RT-AJ, the ceded outline, was routed after a stop with the flow of
+791821a (8 threads, same machine and build folder): its route stage left
+5,081 markers after three passes, and its repair stage read -102.6 ps of
+setup and -12.2 ps of hold on the extraction, repaired setup to -51.4 ps
+and added 688 hold buffers, and its reroute left 4 markers. The re-root
+and marker stages then ran with the flows of 140b0db and ba4e523:
+
+=========================  =============================================
+Stage                      B-RT-AJ
+=========================  =============================================
+Re-root                    one root (_54529_, 516 loads, 73 buffers,
+                           88.5 um from the loads' median; 20 tree
+                           buffers) and one slew net (scan_mode, 13);
+                           -58.3 ps and +1.2 ps, then after setup repair
+                           (390 cells resized, pins swapped on 93) and
+                           179 hold buffers -46.1 ps and +12.0 ps on
+                           placement estimates; 535 cells changed; new
+                           global route with no overflow
+Detailed route             23,329, 5,885, 5,270, 764 ... 4, 2 markers;
+                           2 remained for the last 9 of 30 passes (1
+                           hour 26 minutes, 24.4 GB peak): an M2 short
+                           and M3 spacing to VSS at x = 17.6 to 17.7 um,
+                           y = 159 to 162 um
+Marker stage               the 3 nets that the markers name rerouted:
+                           2 markers again (an M2 short of other nets at
+                           the same place, and the same M3 spacing of
+                           _04583_), so the re-root stage's database
+                           stands
+Swap stage                 1 threshold swap for slew (+8.1 ps at SS)
+Final stage                setup +8.1 ps at SS, TNS 0, hold +6.1 ps at
+                           FF; 46,478 cells, 6,312.9 um2, 12.2% SLVT
+=========================  =============================================
+
+Every marker that the routes of the reset-register RTL left lies at
+x = 17.6 to 18.1 um, on the input fence's east edge, where a VSS via pad
+on M3 stands at x = 17.625 um; net _04583_ kept its spacing error there
+through the marker stage. Moving the cells whose pins lie there, rather
+than rerouting their nets, has not been tried.
+
+signoff run --record of B-RT-AJ's final database (8 jobs, from 21:04 on
+2026-12-28, 36 minutes) gave SIGNOFF FAIL dq_bank-ceded: 25 checks
+passed, setup +8.1 ps at SS and hold +6.5 ps at FF among them, and four
+failed. routing and lvs fail on the two markers (M3 spacing of _04583_ to
+VSS at (17.633, 159.284) um, and the M2 short of _23648_ and _23649_ at
+(17.703, 161.613) um), electrical on one pin over the slew limit in each
+corner of the func mode, and mutants with an error: Yosys stopped while
+it read the RTL (its log ends in OPT_CLEAN), the installed tool's fault
+that the README's CI section describes; the mutants check passed in the
+full outline's two runs and in CI on the same RTL. The figures that the
+run wrote to runs/signoff.csv were not kept, so the ceded rows there stay
+release 1.0's. The M2 short of _23648_ and _23649_ that
+the re-root stage's route left is the short that lvs reports. The slew
+miss is the scan_mode tree's leaf buffer tree_buffer_25 at (160.5, 155.3)
+um, by u_cluster0's scan_mode pin: its BUFx12 parent drives it and one
+other leaf over the tree's upper span, which at 100 um is too long for an
+ASAP7 wire into a BUFx8 (346.9 ps at SS, limit 320 ps); in B-RT-AK the same
+tree stayed within the limit. The reset sweep on B-RT-AJ's final netlist
+and extraction (make reset-sweep RESET_SWEEP_REVISION=ceded, 24 minutes)
+passed all 2,331 trials.
 
 Testbench
 =========
@@ -395,10 +458,8 @@ control mutants caught, with the three survivors of the pending list.
 Not run
 =======
 
-* The ceded outline has no layout of the RTL of 71dc29a that meets timing
-  and routes clean yet, so neither its sign-off nor the reset sweep on its
-  routed delays has run. make signoff runs the sweep on each outline's
-  final netlist and extraction.
+* The ceded outline's layout of the RTL of 71dc29a (B-RT-AJ) meets timing
+  but keeps two router markers and one slew miss, so it is not signed off.
 * Icarus applies no timing check, so metastability is not simulated; the
   sweep shows which branch each register takes, not whether it resolves.
 * One clock phase was swept (pclk 925 ps after a clk edge).

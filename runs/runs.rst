@@ -121,6 +121,8 @@ B-RT-AJ   dq_bank     71dc29a      32     8_route   n/a          n/a       n/a  
 B-RT-AJ   dq_bank     71dc29a      32     8_2_eco   n/a          n/a       n/a       n/a       n/a          4 / not run
 B-RT-AK   dq_bank     71dc29a      32     reroot    n/a          n/a       n/a       0         n/a          0 / not run
 B-RT-AK   dq_bank     71dc29a      32     final     +8.7         0         +7.7      n/a       6322         0 / 0
+B-RT-AJ   dq_bank     71dc29a      32     reroot    n/a          n/a       n/a       0         n/a          2 / not run
+B-RT-AJ   dq_bank     71dc29a      32     final     +8.1         0         +6.1      n/a       6313         2 / 0
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -154,4 +156,4 @@ The records that follow explain the runs that decided something.
   build on a new machine (C-RT-N), the top on the new RTL (B-RT-AG,
   B-RT-AH), the scan pins of the northern partitions (B-RT-AI, B-RT-AJ),
   the full outline's route and its re-root stage (B-RT-AI), and the trees
-  built by position and the marker stage (B-RT-AK): reset_registers.rst
+  built by position and the marker stage (B-RT-AK, B-RT-AJ): reset_registers.rst

@@ -25,7 +25,7 @@ the sign-off figures (runs/signoff.csv).
 
 ## State of main
 
-**Main is not released, and of its three levels the ceded outline is not yet signed off.** Its
+**Main is not released, and of its three levels the ceded outline is not signed off.** Its
 RTL has changed once since release 1.0: commit `71dc29a` gives each clock domain a reset
 register, because the asynchronous assert of the reset synchronizers reached registers that the
 reset does not clear through different logic, so that an APB access caught at a reset edge could
@@ -41,8 +41,12 @@ trials (runs/reset_registers.rst, section 7). Its first route (B-RT-AI) had put 
 the crossbar's start select at the south end of its 515 loads; the re-root stage (`8_2_reroot`)
 moves such inverters to their loads and now builds their trees, and those of nets over the slew
 limit, by the loads' positions, and the marker stage (`8_2_markers`) routes the nets at any
-marker that the route leaves again (none in B-RT-AK). The ceded outline (B-RT-AJ) was at its
-re-root stage at the last commit. The partition's RTL is unchanged; its stages, rebuilt from an
+marker that the route leaves again (none in B-RT-AK). The ceded outline on the same flow
+(B-RT-AJ) meets timing (+8.1 ps setup, +6.5 ps hold in sign-off) and its reset sweep passes all
+2,331 trials, but sign-off fails: two router markers at the input fence's east edge, which the
+marker stage's reroute of the named nets did not remove, fail routing and lvs, one leaf of the
+scan_mode tree misses the slew limit (346.9 ps at SS), and the mutants check stopped on an error
+of the installed Yosys (runs/reset_registers.rst, section 7). The partition's RTL is unchanged; its stages, rebuilt from an
 empty folder on a new machine at `71dc29a` (run C-RT-N), gave C-RT-M's figures and SIGNOFF PASS
 again (28 passed), but not C-RT-M's router passes, so its layout is a new one. Since `c3f706d`
 the scan pins of the chains of clusters 0 to 2 lie west of the partition column
@@ -140,12 +144,13 @@ calibration, latency, sizing, reset sweep), each seen to fail on a bad input; re
 
 Open (the items named by a pending row stand on signoff/pending with their figures):
 
-- layout_reset_registers: the ceded outline's layout of the RTL of `71dc29a` and its sign-off,
-  the reset sweep on its routed netlist, and a release of this RTL. The full outline is signed
-  off on it (B-RT-AK, SIGNOFF PASS, sweep PASS); the ceded outline (B-RT-AJ) reached global route
-  with no overflow, +10.2 ps of setup and -17.8 ps of hold, and its repair stage left 4 router
-  markers; its re-root stage was running at the last commit (runs/reset_registers.rst,
-  section 7).
+- layout_reset_registers: the ceded outline's sign-off on the RTL of `71dc29a` and a release of
+  this RTL. B-RT-AJ fails routing and lvs on two markers at x = 17.6 um (M3 spacing to a VSS via
+  pad, an M2 short), electrical on one scan_mode tree leaf fed over the tree's 100 um upper span,
+  and mutants on an error of the installed Yosys. Next steps: a shorter upper span for the trees
+  that the re-root stage builds, and a marker stage that moves the cells whose pins lie at a
+  marker rather than only rerouting their nets. Both change stages that the full outline runs
+  too, so both outlines' re-root routes are to be made again (about 1.5 hours each).
 - flow/dq_bank/reroot.tcl repeats the legalization of changed cells and the removal of every
   wire from flow/common/eco.tcl. Sharing them changes the repair stage's content stamp and so
   reruns it, so they are to be shared at the next run of the repair stage.
