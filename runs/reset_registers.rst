@@ -431,9 +431,9 @@ failed. routing and lvs fail on the two markers (M3 spacing of _04583_ to
 VSS at (17.633, 159.284) um, and the M2 short of _23648_ and _23649_ at
 (17.703, 161.613) um), electrical on one pin over the slew limit in each
 corner of the func mode, and mutants with an error: Yosys stopped while
-it read the RTL (its log ends in OPT_CLEAN), the installed tool's fault
-that the README's CI section describes; the mutants check passed in the
-full outline's two runs and in CI on the same RTL. The figures that the
+it read the RTL (its log ends in OPT_CLEAN), a fault of the installed
+Yosys that has stopped the mutants check before on unchanged RTL; the
+check passed in the full outline's two runs and in CI on the same RTL. The figures that the
 run wrote to runs/signoff.csv were not kept, so the ceded rows there stay
 release 1.0's. The M2 short of _23648_ and _23649_ that
 the re-root stage's route left is the short that lvs reports. The slew
