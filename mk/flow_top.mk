@@ -205,11 +205,20 @@ $(BANK_STAMPS)/8_2_reroot: FORCE
 $(BANK_STAGES)/8_2_reroot.odb: $(BANK_STAGES)/8_2_eco.odb $(BANK_STAMPS)/8_2_reroot
 	$(call bank_run,flow/dq_bank/reroot.tcl,8_2_reroot)
 
-# The nets at the router's last markers are routed again, the rest kept.
+# The pins over their slew limit on the extraction of the re-root stage's
+# route, listed in a session of their own.
+$(BANK_STAMPS)/8_2_slew: FORCE
+	$(call stamp,flow/dq_bank/slew.tcl flow/common/eco.tcl $(BANK_LATE),$(BANK_SETTINGS))
+
+$(BANK_STAGES)/8_2_slew.txt: $(BANK_STAGES)/8_2_reroot.odb $(BANK_STAMPS)/8_2_slew
+	$(call bank_run,flow/dq_bank/slew.tcl,8_2_slew)
+
+# Those pins get buffers and the cells at the re-root stage's last markers
+# move; only their nets are routed again.
 $(BANK_STAMPS)/8_2_markers: FORCE
 	$(call stamp,flow/dq_bank/markers.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
 
-$(BANK_STAGES)/8_2_markers.odb: $(BANK_STAGES)/8_2_reroot.odb $(BANK_STAMPS)/8_2_markers
+$(BANK_STAGES)/8_2_markers.odb: $(BANK_STAGES)/8_2_reroot.odb $(BANK_STAGES)/8_2_slew.txt $(BANK_STAMPS)/8_2_markers
 	$(call bank_run,flow/dq_bank/markers.tcl,8_2_markers)
 
 # The threshold swaps of the final stage are chosen on the extraction of
