@@ -52,11 +52,16 @@ Stage  Database     Work
                     global route and detailed route of the whole
                     design (top; the repair stage's route is kept
                     where there is none)
-8      8_2_markers  Nets at the markers that the detailed route left,
-                    routed again with the rest kept: first the nets
-                    that the markers name, then those within 0.5 um,
-                    each round kept only if it leaves fewer markers
-                    (top)
+8      8_2_slew     Pins over the slew limit on the extraction of the
+                    re-root stage's route, listed in a session of
+                    their own (top)
+8      8_2_markers  A buffer halfway to the loads of each net with
+                    pins over the slew limit, the cells with a pin at
+                    a router marker moved to free sites outside 0.4 um
+                    of it, and only those cells' nets and the nets
+                    that the markers name routed again, up to three
+                    rounds (top; the re-root stage's database is kept
+                    where there is neither)
 8      8_3_swaps    Threshold swaps for setup, launch and capture clocks
                     and slew, chosen on the extraction of the finished
                     route (top)

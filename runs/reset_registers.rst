@@ -342,10 +342,10 @@ M3 spacing to VSS and an M2 short at x = 17.6 um, y = 159 to 162 um) its
 first round took 151 nets, and the router stood at 723 markers after its
 first pass and at 94 after its eighth, all within x = 10 to 20 um and y =
 150 to 170 um, at 2 to 5 minutes and 22 GB a pass; the run was stopped.
-The stage now reroutes first only the nets that the markers name, and then
-those within 0.5 um, and keeps a round only if it leaves fewer markers
-than it found; otherwise the last kept database (or the re-root stage's)
-stands.
+Its second version (ba4e523) rerouted first only the nets that the
+markers name, and then those within 0.5 um, and kept a round only if it
+left fewer markers than it found; otherwise the last kept database (or the
+re-root stage's) stood.
 
 B-RT-AK
 -------
@@ -421,8 +421,8 @@ Final stage                setup +8.1 ps at SS, TNS 0, hold +6.1 ps at
 Every marker that the routes of the reset-register RTL left lies at
 x = 17.6 to 18.1 um, on the input fence's east edge, where a VSS via pad
 on M3 stands at x = 17.625 um; net _04583_ kept its spacing error there
-through the marker stage. Moving the cells whose pins lie there, rather
-than rerouting their nets, has not been tried.
+through the marker stage. The marker stage of 11bb493 moves the cells
+whose pins lie there (the next subsection).
 
 signoff run --record of B-RT-AJ's final database (8 jobs, from 21:04 on
 2026-12-28, 36 minutes) gave SIGNOFF FAIL dq_bank-ceded: 25 checks
@@ -434,8 +434,8 @@ corner of the func mode, and mutants with an error: Yosys stopped while
 it read the RTL (its log ends in OPT_CLEAN), a fault of the installed
 Yosys that has stopped the mutants check before on unchanged RTL; the
 check passed in the full outline's two runs and in CI on the same RTL. The figures that the
-run wrote to runs/signoff.csv were not kept, so the ceded rows there stay
-release 1.0's. The M2 short of _23648_ and _23649_ that
+run wrote to runs/signoff.csv were not kept; the ceded rows there are
+B-RT-AL's (the next subsection). The M2 short of _23648_ and _23649_ that
 the re-root stage's route left is the short that lvs reports. The slew
 miss is the scan_mode tree's leaf buffer tree_buffer_25 at (160.5, 155.3)
 um, by u_cluster0's scan_mode pin: its BUFx12 parent drives it and one
@@ -444,6 +444,84 @@ ASAP7 wire into a BUFx8 (346.9 ps at SS, limit 320 ps); in B-RT-AK the same
 tree stayed within the limit. The reset sweep on B-RT-AJ's final netlist
 and extraction (make reset-sweep RESET_SWEEP_REVISION=ceded, 24 minutes)
 passed all 2,331 trials.
+
+Slew buffers and cell moves (B-RT-AL, B-RT-AM)
+----------------------------------------------
+
+The marker stage was then rewritten (11bb493), and a stage ahead of it
+(flow/dq_bank/slew.tcl, 8_2_slew) lists the pins over their slew limit on
+the extraction of the re-root stage's route, with scan_mode free, in a
+session of its own. With the extraction in the marker stage's own session
+the detailed router took up every net of the design: on B-RT-AJ's re-root
+route it stood at 884,823 markers 30% into its first pass and at 2,283,114
+at the pass's end, and that run was stopped. The marker stage now gives
+each net with pins over the limit one buffer (the driver's cell where that
+is a BUFx buffer, else BUFx4f) at the nearest free sites to the point
+halfway between the driver and the pins over the limit (all loads where the
+driver's own pin is over it), within 25 um and inside the cell's region;
+moves each cell with a pin on a net that a marker names to the nearest free
+sites 0.4 um or more from the marker; and takes the wires off those cells'
+nets and the named nets only, routes them globally and then in detail (10
+passes), for up to three rounds. A round with slew buffers is kept; a round
+without is kept only if it leaves fewer markers.
+
+B-RT-AL is B-RT-AJ's re-root database (ceded outline) taken through the
+slew, marker, swap and final stages with the flow of 11bb493 (8 threads,
+from 22:50 on 2026-12-28); B-RT-AM is B-RT-AK's (full outline) through the
+same stages. Their figures are listed in the following table.
+
+=========================  =============================================
+Stage                      B-RT-AL (ceded)
+=========================  =============================================
+Slew list                  6 pins: tree_buffer_25/A, _61871_/A1,
+                           _60755_/A1, _59633_/A1, macro_write24743/A,
+                           hold25542/Y
+Marker stage, round 1      2 slew buffers: slew_buffer_028160 (BUFx12)
+                           at (160.812, 150.120) um on tree_net_27, the
+                           scan_mode tree's upper span, and
+                           slew_buffer_028161 (BUFx4f) at (27.432,
+                           172.800) um on net25542 for its 4 loads;
+                           _53410_ moved from x = 17.496 to 21.168 um in
+                           its row and _53482_ from (17.604, 159.030) to
+                           (16.092, 158.760) um; 11 nets routed again;
+                           161, 60, 42, 24, 24 and 0 markers (20 minutes,
+                           23.6 GB peak); the round is kept
+Swap stage                 no threshold swap
+Final stage                setup +8.1 ps at SS, TNS 0, hold +6.1 ps at
+                           FF; 46,480 cells, 6,313.3 um2, 12.2% SLVT
+=========================  =============================================
+
+On B-RT-AM's list no pin is over its limit and its route has no marker, so
+the marker stage keeps the re-root stage's database; the swap stage made
+B-RT-AK's 11 swaps and the final stage gave B-RT-AK's figures (setup
++8.7 ps, hold +7.7 ps, 46,711 cells, 6,322.4 um2, 11.7% SLVT).
+
+signoff run --record of both final databases side by side (7 jobs each,
+from 01:55 on 2026-12-29, about 31 minutes each) gave::
+
+   SIGNOFF PASS dq_bank-ceded: 29 passed
+   SIGNOFF PASS dq_bank-full: 29 passed
+
+B-RT-AL reads setup +8.1 ps at SS (0.008149 ns), hold +6.5 ps at FF
+(0.006451 ns), 6,336.05 um2 of cell area, 190.49 mW and 464,059 um of
+wire; B-RT-AM reads B-RT-AK's figures (setup 0.008701 ns, hold 0.006308
+ns, 6,345.1 um2, 190.23 mW). Both runs wrote their figures to
+runs/signoff.csv. A first pair of these runs failed only the levels
+check (and read 64.73 mW for the full outline), because a sign-off run of
+the partition in the same build folder emptied the partition's sign-off
+folder, which the top's levels check reads, while they ran; that
+partition run itself gave SIGNOFF PASS dq_cluster (28 passed) under the
+release bars. On the same databases make bank-compare-pins passed (518
+west, 1,264 east, 44 south and 85 north pins) and make latency gave 7
+cycles on both outlines.
+
+The reset sweep on B-RT-AL's final netlist and extraction was started and
+had not ended when the machine that held the build folder was replaced, and
+make flat-timing, make targets and make scan-sim were not run on B-RT-AL's
+databases. They ran on B-RT-AK's (above), whose layout B-RT-AM keeps.
+The stage databases, logs and sign-off folders of B-RT-AL and B-RT-AM were
+lost with that machine; the figures above are those of the runs' reports
+and of runs/signoff.csv.
 
 Testbench
 =========
@@ -458,8 +536,12 @@ control mutants caught, with the three survivors of the pending list.
 Not run
 =======
 
-* The ceded outline's layout of the RTL of 71dc29a (B-RT-AJ) meets timing
-  but keeps two router markers and one slew miss, so it is not signed off.
+* The reset sweep, make flat-timing, make targets and make scan-sim were
+  not run on the ceded outline's signed-off layout (B-RT-AL); the sweep
+  passed on B-RT-AJ, which differs from B-RT-AL in two buffers, two cells'
+  places, eleven nets' routes and one threshold swap.
+* No release was made of the RTL of 71dc29a, and its layouts were not
+  rebuilt from an empty build folder.
 * Icarus applies no timing check, so metastability is not simulated; the
   sweep shows which branch each register takes, not whether it resolves.
 * One clock phase was swept (pclk 925 ps after a clk edge).

@@ -123,6 +123,10 @@ B-RT-AK   dq_bank     71dc29a      32     reroot    n/a          n/a       n/a  
 B-RT-AK   dq_bank     71dc29a      32     final     +8.7         0         +7.7      n/a       6322         0 / 0
 B-RT-AJ   dq_bank     71dc29a      32     reroot    n/a          n/a       n/a       0         n/a          2 / not run
 B-RT-AJ   dq_bank     71dc29a      32     final     +8.1         0         +6.1      n/a       6313         2 / 0
+B-RT-AL   dq_bank     71dc29a      32     markers   n/a          n/a       n/a       n/a       n/a          0 / not run
+B-RT-AL   dq_bank     71dc29a      32     final     +8.1         0         +6.1      n/a       6313         0 / 0
+B-RT-AM   dq_bank     71dc29a      32     markers   n/a          n/a       n/a       n/a       n/a          0 / not run
+B-RT-AM   dq_bank     71dc29a      32     final     +8.7         0         +7.7      n/a       6322         0 / 0
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -156,4 +160,6 @@ The records that follow explain the runs that decided something.
   build on a new machine (C-RT-N), the top on the new RTL (B-RT-AG,
   B-RT-AH), the scan pins of the northern partitions (B-RT-AI, B-RT-AJ),
   the full outline's route and its re-root stage (B-RT-AI), and the trees
-  built by position and the marker stage (B-RT-AK, B-RT-AJ): reset_registers.rst
+  built by position and the marker stage (B-RT-AK, B-RT-AJ), and the slew
+  buffers and cell moves of the marker stage (B-RT-AL, B-RT-AM):
+  reset_registers.rst
