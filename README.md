@@ -25,48 +25,52 @@ the sign-off figures (runs/signoff.csv).
 
 ## State of main
 
-**Main is not released, and of its three levels the ceded outline is not signed off.** Its
-RTL has changed once since release 1.0: commit `71dc29a` gives each clock domain a reset
-register, because the asynchronous assert of the reset synchronizers reached registers that the
-reset does not clear through different logic, so that an APB access caught at a reset edge could
-complete with a split outcome and a bridge command could run twice (runs/reset_registers.rst,
-design review rows R5 to R7). The testbench, the documents and a reset sweep on the top's
-netlist with delays follow the new RTL: the sweep fails 66 of 2,031 trials on the synthesized
-netlist of the RTL before the change and passes all of them on that of `71dc29a`.
+**Main is not released. On its RTL the partition and both outlines of the top are signed off
+(SIGNOFF PASS), but the stage databases of those runs were lost with the machine that built
+them, so the release of this RTL is open.** The RTL has changed once since release 1.0: commit
+`71dc29a` gives each clock domain a reset register, because the asynchronous assert of the reset
+synchronizers reached registers that the reset does not clear through different logic, so that
+an APB access caught at a reset edge could complete with a split outcome and a bridge command
+could run twice (runs/reset_registers.rst, design review rows R5 to R7). The testbench, the
+documents and a reset sweep on the top's netlist with delays follow the new RTL: the sweep fails
+66 of 2,031 trials on the synthesized netlist of the RTL before the change and passes all of
+them on that of `71dc29a`.
 
-On this RTL the full outline is signed off: run B-RT-AK (flow of `140b0db`) gave **SIGNOFF PASS
-dq_bank-full (30 passed, 4 not applicable)** with +8.7 ps of setup at SS and +6.3 ps of hold at
-FF, no router marker, and the reset sweep on its final netlist and extraction passed all 2,337
-trials (runs/reset_registers.rst, section 7). Its first route (B-RT-AI) had put the inverter of
-the crossbar's start select at the south end of its 515 loads; the re-root stage (`8_2_reroot`)
-moves such inverters to their loads and now builds their trees, and those of nets over the slew
-limit, by the loads' positions, and the marker stage (`8_2_markers`) routes the nets at any
-marker that the route leaves again (none in B-RT-AK). The ceded outline on the same flow
-(B-RT-AJ) meets timing (+8.1 ps setup, +6.5 ps hold in sign-off) and its reset sweep passes all
-2,331 trials, but sign-off fails: two router markers at the input fence's east edge, which the
-marker stage's reroute of the named nets did not remove, fail routing and lvs, one leaf of the
-scan_mode tree misses the slew limit (346.9 ps at SS), and the mutants check stopped on an error
-of the installed Yosys (runs/reset_registers.rst, section 7). The partition's RTL is unchanged; its stages, rebuilt from an
-empty folder on a new machine at `71dc29a` (run C-RT-N), gave C-RT-M's figures and SIGNOFF PASS
-again (28 passed), but not C-RT-M's router passes, so its layout is a new one. Since `c3f706d`
-the scan pins of the chains of clusters 0 to 2 lie west of the partition column
-(doc/integration.rst, section 2), where release 1.0 has them under it. The tables below are
-release 1.0's, made from the RTL of `ebe537f`, until a release of this RTL.
+Both outlines were routed with the re-root stage (`8_2_reroot`), which moves inverters that
+the placer left far from their loads and builds their trees, and those of nets over the slew
+limit, by the loads' positions, then the slew list (`8_2_slew`) and the marker stage
+(`8_2_markers`), which buffers the nets still over the slew limit and moves the cells at any
+router marker that is left, with the flow of `11bb493`. The full outline (B-RT-AM, whose layout
+is B-RT-AK's, since its route needed neither) gave **SIGNOFF PASS dq_bank-full** (29 passed)
+with +8.7 ps of setup at SS and +6.3 ps of hold at FF, and the ceded outline (B-RT-AL: two slew
+buffers and two moved cells on B-RT-AJ's route) **SIGNOFF PASS dq_bank-ceded** (29 passed) with
++8.1 ps and +6.5 ps, both recorded with `--record` in runs/signoff.csv (commit `1500672`). The
+partition's RTL is unchanged; its stages, rebuilt from an empty folder at `71dc29a` (run
+C-RT-N), gave C-RT-M's figures and SIGNOFF PASS again (28 passed, and again under the release
+bars on 2026-12-29), but not C-RT-M's router passes, so its layout is a new one. The reset
+sweep on routed delays passed all 2,337 trials on the full outline's layout and all 2,331 on
+B-RT-AJ's; it, flat timing, the target script and the scan shift did not run on B-RT-AL before
+its machine was replaced (runs/reset_registers.rst, section 6). A build on a new machine makes
+new layouts, which need sign-off again. Since `c3f706d` the scan pins of the chains of clusters
+0 to 2 lie west of the partition column (doc/integration.rst, section 2), where release 1.0 has
+them under it. The tables in the release and target sections below are release 1.0's, made
+from the RTL of `ebe537f`, until a release of this RTL.
 
-The full outline on main's RTL (B-RT-AK, flow of `140b0db`; sign-off recorded in
-runs/signoff.csv, scripts run on the same databases in the working build):
+Both outlines on main's RTL (flow of `11bb493`; sign-off recorded in runs/signoff.csv; the
+scripts of the full outline ran on B-RT-AK's databases, whose layout B-RT-AM keeps):
 
-| Figure | B-RT-AK | Source |
-|---|---|---|
-| Sign-off | SIGNOFF PASS (30 passed, 4 not applicable) | signoff run |
-| Setup, func, SS / hold, FF | +8.7 ps / +6.3 ps | signoff slack |
-| Flat timing, crossings | +63.7 ps setup, +17.2 ps hold | `make flat-timing` |
-| Static IR drop, top / with the partition | 1.194% / 1.690% VDD, 1.169% / 1.641% VSS | `make targets` |
-| SLVT share | 11.6% of the top (6.5% of the block) | `make targets` |
-| Idle latency | 7 cycles | `make latency` |
-| Scan chains | 21 of 21 shift (13,506 scan flops) | `make scan-sim` |
-| Reset sweep, routed delays | 2,337 of 2,337 trials pass | `make reset-sweep` |
-| Cell area, power | 6,345.1 um2, 190.2 mW | signoff figures |
+| Figure | Full outline (B-RT-AM) | Ceded outline (B-RT-AL) | Source |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) | signoff run --record |
+| Setup, func, SS / hold, FF | +8.7 ps / +6.3 ps | +8.1 ps / +6.5 ps | signoff slack |
+| Flat timing, crossings | +63.7 ps setup, +17.2 ps hold (B-RT-AK) | not run | `make flat-timing` |
+| Static IR drop, top / with the partition | 1.194% / 1.690% VDD, 1.169% / 1.641% VSS (B-RT-AK) | not run | `make targets` |
+| SLVT share | 11.6% of the top, 6.5% of the block (B-RT-AK) | not run (12.2% in the final stage's report) | `make targets` |
+| Idle latency | 7 cycles | 7 cycles | `make latency` |
+| Pins against the full outline | reference | equal (518 west, 1,264 east, 44 south, 85 north) | `make bank-compare-pins` |
+| Scan chains | 21 of 21 shift, 13,506 scan flops (B-RT-AK) | not run | `make scan-sim` |
+| Reset sweep, routed delays | 2,337 of 2,337 trials pass (B-RT-AK) | not run (B-RT-AJ: 2,331 of 2,331) | `make reset-sweep` |
+| Cell area, power | 6,345.1 um2, 190.2 mW | 6,336.1 um2, 190.5 mW | signoff figures |
 
 ## Release 1.0
 
@@ -137,23 +141,23 @@ levels (frozen at `4b286e4`, with the partition's reset register of `8b63280`, t
 and in CI; the four-state check; SDC of both levels in func and shift mode; the flow of both
 levels from synthesis to GDS and views as scripted stages with content stamps, and the ceded
 outline's build from the full outline's netlist and partition files; sign-off of the partition
-and both outlines with SIGNOFF PASS, recorded and repeated under the release bars; the hand-off
+and both outlines with SIGNOFF PASS, recorded and repeated under the release bars, and of
+both outlines again on the reset-register RTL (B-RT-AM, B-RT-AL, recorded); the hand-off
 views of all three levels (`make views`); the idle latency on both outlines' final netlists;
 the project's scripts (scan shift, flat timing, targets, pin comparison, model check, model
 calibration, latency, sizing, reset sweep), each seen to fail on a bad input; release 1.0; CI.
 
 Open (the items named by a pending row stand on signoff/pending with their figures):
 
-- layout_reset_registers: the ceded outline's sign-off on the RTL of `71dc29a` and a release of
-  this RTL. B-RT-AJ fails routing and lvs on two markers at x = 17.6 um (M3 spacing to a VSS via
-  pad, an M2 short), electrical on one scan_mode tree leaf fed over the tree's 100 um upper span,
-  and mutants on an error of the installed Yosys. Next steps: a shorter upper span for the trees
-  that the re-root stage builds, and a marker stage that moves the cells whose pins lie at a
-  marker rather than only rerouting their nets. Both change stages that the full outline runs
-  too, so both outlines' re-root routes are to be made again (about 1.5 hours each).
+- A release of the RTL of `71dc29a`. The databases that were signed off (B-RT-AM, B-RT-AL and
+  the partition's C-RT-N) were lost with the machine that built them, so a release means building
+  the three levels again from an empty folder (`make signoff`), signing off the new layouts,
+  recording them and running the release bars on them. The ceded outline's reset sweep, flat
+  timing, target script and scan shift have not run on a signed-off layout of this RTL.
 - flow/dq_bank/reroot.tcl repeats the legalization of changed cells and the removal of every
-  wire from flow/common/eco.tcl. Sharing them changes the repair stage's content stamp and so
-  reruns it, so they are to be shared at the next run of the repair stage.
+  wire from flow/common/eco.tcl, and flow/dq_bank/slew.tcl and markers.tcl repeat its listing of
+  pins over the slew limit and its pin locations. Sharing them changes the content stamps of the
+  stages that ran with them, so they are to be shared ahead of the next build of those stages.
 - model_check: the partition's timing models that the top reads are up to 37.2 ps optimistic
   against its flat timing, and the top's own models inherit that at the credit-return inputs
   and insert outputs (doc/integration.rst, Known limitations). `make model-calibrate` gives
