@@ -216,7 +216,7 @@ $(BANK_STAGES)/8_2_slew.txt: $(BANK_STAGES)/8_2_reroot.odb $(BANK_STAMPS)/8_2_sl
 # Those pins get buffers and the cells at the re-root stage's last markers
 # move; only their nets are routed again.
 $(BANK_STAMPS)/8_2_markers: FORCE
-	$(call stamp,flow/dq_bank/markers.tcl flow/common/route.tcl $(BANK_LATE),$(BANK_SETTINGS))
+	$(call stamp,flow/dq_bank/markers.tcl flow/common/route.tcl flow/common/eco.tcl $(BANK_LATE),$(BANK_SETTINGS))
 
 $(BANK_STAGES)/8_2_markers.odb: $(BANK_STAGES)/8_2_reroot.odb $(BANK_STAGES)/8_2_slew.txt $(BANK_STAMPS)/8_2_markers
 	$(call bank_run,flow/dq_bank/markers.tcl,8_2_markers)

@@ -40,6 +40,84 @@ proc changed_cells {before} {
 }
 
 # ----------------------------------------------------------------------------
+# Legalization of new and changed cells, and removal of signal wires
+# ----------------------------------------------------------------------------
+# The cells that differ from the snapshot are legalized with every other
+# placed cell locked in place; returns the changed cells.
+proc legalize_changed_cells {before} {
+  set block [ord::get_db_block]
+  set edited [changed_cells $before]
+  set edited_names [lmap inst $edited { $inst getName }]
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $edited_names && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  return $edited
+}
+
+# Every wire of a signal net is destroyed; returns how many nets had one.
+proc remove_signal_wires {} {
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr nets
+    }
+  }
+  return $nets
+}
+
+# ----------------------------------------------------------------------------
+# Slew misses and pin locations
+# ----------------------------------------------------------------------------
+# Pins over their slew limit, with the given ports' case analysis lifted.
+# The report is printed, and a violation line that cannot be read stops the
+# session.
+proc slew_violators {free_ports} {
+  foreach {port value} $free_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+  foreach {port value} $free_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+  puts $text
+  set pins {}
+  set flagged 0
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    incr flagged
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != $flagged} {
+    utl::error FLW 72 "slew report: $flagged violations, [llength $pins] read"
+  }
+  return $pins
+}
+
+# A pin's location in database units: its shapes' centre, or its cell's
+# origin where it has none.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
 # Only new and resized cells may move in legalization. The detailed router
@@ -84,30 +162,8 @@ proc repair_routed_design {hold_margin spef {setup_margin ""} {free_ports {}}} {
   }
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
-  set edited [changed_cells $before]
-  set edited_names [lmap inst $edited { $inst getName }]
-  foreach inst [$block getInsts] {
-    if {[$inst getName] ni $edited_names && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
-
-  set nets 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr nets
-    }
-  }
+  set edited [legalize_changed_cells $before]
+  set nets [remove_signal_wires]
   puts [format "figure %-16s %s" eco_cells [llength $edited]]
   puts [format "figure %-16s %s" eco_unrouted_nets $nets]
 

@@ -30,6 +30,7 @@
 # database as it is.
 source $::env(PROJECT_DIR)/flow/dq_bank/open.tcl
 source $::env(PROJECT_DIR)/flow/common/route.tcl
+source $::env(PROJECT_DIR)/flow/common/eco.tcl
 
 set ::clock_tree_built 1
 open_bank_stage 8_2_reroot
@@ -171,14 +172,6 @@ proc place_at_free_site {inst tx ty keepouts} {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-}
-
-proc pin_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list $x $y]
 }
 
 # ----------------------------------------------------------------------------

@@ -123,14 +123,6 @@ set tree_leaf_master   BUFx8_ASAP7_75t_R
 set tree_master        BUFx12_ASAP7_75t_R
 set tree_count         0
 
-proc pin_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list $x $y]
-}
-
 proc group_box {items} {
   set xs [lsort -integer [lmap item $items { lindex $item 1 }]]
   set ys [lsort -integer [lmap item $items { lindex $item 2 }]]
@@ -245,30 +237,6 @@ proc build_tree {driver} {
     }
   }
   return $buffers
-}
-
-# Pins over their slew limit, with the given ports' case analysis lifted.
-proc slew_violators {free_ports} {
-  foreach {port value} $free_ports {
-    unset_case_analysis [get_ports $port]
-  }
-  with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
-  foreach {port value} $free_ports {
-    set_case_analysis $value [get_ports $port]
-  }
-  set pins {}
-  set flagged 0
-  foreach line [split $text "\n"] {
-    if {![string match "*(VIOLATED)*" $line]} continue
-    incr flagged
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  if {[llength $pins] != $flagged} {
-    utl::error FLW 72 "slew report: $flagged violations, [llength $pins] read"
-  }
-  return $pins
 }
 
 # The driver of a net.
@@ -405,33 +373,12 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Legalization of new and changed cells
 # ----------------------------------------------------------------------------
-set edited [changed_cells $before]
-set edited_names [lmap inst $edited { $inst getName }]
-foreach inst [$block getInsts] {
-  if {[$inst getName] ni $edited_names && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+set edited [legalize_changed_cells $before]
 
 # ----------------------------------------------------------------------------
 # Route of the whole design
 # ----------------------------------------------------------------------------
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unrouted
-  }
-}
+set unrouted [remove_signal_wires]
 puts [format "figure %-16s %s" reroot_cells [llength $edited]]
 puts [format "figure %-16s %s" reroot_unrouted_nets $unrouted]
 
