@@ -154,10 +154,10 @@ Open (the items named by a pending row stand on signoff/pending with their figur
   the three levels again from an empty folder (`make signoff`), signing off the new layouts,
   recording them and running the release bars on them. The ceded outline's reset sweep, flat
   timing, target script and scan shift have not run on a signed-off layout of this RTL.
-- flow/dq_bank/reroot.tcl repeats the legalization of changed cells and the removal of every
-  wire from flow/common/eco.tcl, and flow/dq_bank/slew.tcl and markers.tcl repeat its listing of
-  pins over the slew limit and its pin locations. Sharing them changes the content stamps of the
-  stages that ran with them, so they are to be shared ahead of the next build of those stages.
+- Since `4c22dbf` the repair, re-root, slew and marker stages share their legalization, wire
+  removal, slew list and pin location in flow/common/eco.tcl. That changes the content stamps of
+  those stages, so the signed-off layouts above were made by the flow of `11bb493`, and a build
+  of main runs the stages with the shared procedures.
 - model_check: the partition's timing models that the top reads are up to 37.2 ps optimistic
   against its flat timing, and the top's own models inherit that at the credit-return inputs
   and insert outputs (doc/integration.rst, Known limitations). `make model-calibrate` gives
