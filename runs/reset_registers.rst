@@ -523,6 +523,43 @@ The stage databases, logs and sign-off folders of B-RT-AL and B-RT-AM were
 lost with that machine; the figures above are those of the runs' reports
 and of runs/signoff.csv.
 
+Build on a replaced machine
+===========================
+
+The machine that held the build folder of B-RT-AL and B-RT-AM was replaced
+on 2026-12-29, and the build folder began empty. make cluster-gds
+cluster-views rebuilt the partition (run C-RT-O, FLOW_THREADS 8, 03:03 to
+06:01) with the stage inputs of 4c22dbf: the stages up to the clock tree
+ran before that commit, which changes none of their inputs, and the
+repair stage ran with its shared procedures. The route stage found
+C-RT-M's marker count after each of its 25 passes (27,769, 10,328, 9,253,
+1,307 ... 1), the repair stage's reroute went from 27,852 to 0 in 17
+passes (27,852, 10,408, 8,996, 1,013, 291, 121, 93, 73, 72, 71, 52, 37,
+19, 17, 13, 13, 0), of which C-RT-M's record gives the first and the
+last, and the final stage gave C-RT-M's figures: 29,494 cells, 3,807.2
+um2, +20.3 ps of setup and +12.2 ps of hold. signoff run
+signoff/dq_cluster.toml -j 4 (from 06:09, about 19 minutes, beside the
+top's stages) gave::
+
+   SIGNOFF PASS dq_cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with setup 0.020313 ns, hold 0.012248 ns and 31.374 mW, and its record
+check found every figure of the partition's row in runs/signoff.csv (16
+of 16).
+
+make bank-gds then built the full outline from its synthesis (run B-RT-AN,
+from 06:08), and make bank-grt BANK_OUTLINE=ceded the ceded outline to
+global route beside it (B-RT-AO, 06:12 to 06:46). Their placement and
+clock-tree stages gave B-RT-AI's and B-RT-AJ's figures, but their global
+routes did not: +8.6 ps of setup and -5.2 ps of hold against +9.7 and
+-5.2 ps (full), and +8.8 and -17.3 ps against +10.2 and -17.8 ps
+(ceded), each with no overflow. B-RT-AN and B-RT-AO are therefore new
+layouts, and neither is signed off. B-RT-AN's route stage left 24,482,
+5,854 and 5,491 markers after its three passes, and its repair stage ran;
+its re-root stage was running when this record was written. B-RT-AO's
+route waits for it, since two detailed routes side by side need about
+48 GB of the machine's 47.
+
 Testbench
 =========
 
@@ -540,8 +577,9 @@ Not run
   not run on the ceded outline's signed-off layout (B-RT-AL); the sweep
   passed on B-RT-AJ, which differs from B-RT-AL in two buffers, two cells'
   places, eleven nets' routes and one threshold swap.
-* No release was made of the RTL of 71dc29a, and its layouts were not
-  rebuilt from an empty build folder.
+* No release was made of the RTL of 71dc29a. Its layouts rebuilt from an
+  empty build folder (B-RT-AN, B-RT-AO) had not reached their final stage
+  when this record was written, and are not signed off.
 * Icarus applies no timing check, so metastability is not simulated; the
   sweep shows which branch each register takes, not whether it resolves.
 * One clock phase was swept (pclk 925 ps after a clk edge).

@@ -127,6 +127,14 @@ B-RT-AL   dq_bank     71dc29a      32     markers   n/a          n/a       n/a  
 B-RT-AL   dq_bank     71dc29a      32     final     +8.1         0         +6.1      n/a       6313         0 / 0
 B-RT-AM   dq_bank     71dc29a      32     markers   n/a          n/a       n/a       n/a       n/a          0 / not run
 B-RT-AM   dq_bank     71dc29a      32     final     +8.7         0         +7.7      n/a       6322         0 / 0
+C-RT-O    dq_cluster  db0e48b      32     8_1_grt   +10.3        0         +11.2     0         3807         n/a
+C-RT-O    dq_cluster  db0e48b      32     final     +20.3        0         +12.2     0         3807         0 / 0
+B-RT-AN   dq_bank     71dc29a      32     place     -10.8        -48       -44.5     n/a       5746         n/a
+B-RT-AN   dq_bank     71dc29a      32     7_cts     -92.1        -1977     -6.1      n/a       6208         n/a
+B-RT-AN   dq_bank     71dc29a      32     8_1_grt   +8.6         0         -5.2      0         6220         n/a
+B-RT-AO   dq_bank     71dc29a      32     place     -20.1        -213      -44.0     n/a       5749         n/a
+B-RT-AO   dq_bank     71dc29a      32     7_cts     -55.5        -3309     -7.5      n/a       6225         n/a
+B-RT-AO   dq_bank     71dc29a      32     8_1_grt   +8.8         0         -17.3     0         6245         n/a
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.
@@ -161,5 +169,6 @@ The records that follow explain the runs that decided something.
   B-RT-AH), the scan pins of the northern partitions (B-RT-AI, B-RT-AJ),
   the full outline's route and its re-root stage (B-RT-AI), and the trees
   built by position and the marker stage (B-RT-AK, B-RT-AJ), and the slew
-  buffers and cell moves of the marker stage (B-RT-AL, B-RT-AM):
+  buffers and cell moves of the marker stage (B-RT-AL, B-RT-AM), and the
+  build on a replaced machine (C-RT-O, B-RT-AN, B-RT-AO):
   reset_registers.rst

@@ -51,7 +51,10 @@ bars on 2026-12-29), but not C-RT-M's router passes, so its layout is a new one.
 sweep on routed delays passed all 2,337 trials on the full outline's layout and all 2,331 on
 B-RT-AJ's; it, flat timing, the target script and the scan shift did not run on B-RT-AL before
 its machine was replaced (runs/reset_registers.rst, section 6). A build on a new machine makes
-new layouts, which need sign-off again. Since `c3f706d` the scan pins of the chains of clusters
+new layouts, which need sign-off again: on the replacement machine the partition rebuilt to
+C-RT-M's figures and passed sign-off again (C-RT-O, SIGNOFF PASS, 28 passed), while the top's
+global routes came out unlike those of the signed-off runs, so its rebuilt layouts (B-RT-AN,
+B-RT-AO) are new and, not yet routed to their final stage, not signed off (section 7 there). Since `c3f706d` the scan pins of the chains of clusters
 0 to 2 lie west of the partition column (doc/integration.rst, section 2), where release 1.0 has
 them under it. The tables in the release and target sections below are release 1.0's, made
 from the RTL of `ebe537f`, until a release of this RTL.
@@ -152,7 +155,9 @@ Open (the items named by a pending row stand on signoff/pending with their figur
 - A release of the RTL of `71dc29a`. The databases that were signed off (B-RT-AM, B-RT-AL and
   the partition's C-RT-N) were lost with the machine that built them, so a release means building
   the three levels again from an empty folder (`make signoff`), signing off the new layouts,
-  recording them and running the release bars on them. The ceded outline's reset sweep, flat
+  recording them and running the release bars on them. The partition is rebuilt and signed off
+  (C-RT-O); the full outline's rebuild (B-RT-AN) had reached its re-root stage and the ceded
+  outline's (B-RT-AO) its global route when this state was written. The ceded outline's reset sweep, flat
   timing, target script and scan shift have not run on a signed-off layout of this RTL.
 - Since `4c22dbf` the repair, re-root, slew and marker stages share their legalization, wire
   removal, slew list and pin location in flow/common/eco.tcl. That changes the content stamps of
