@@ -196,10 +196,11 @@ on the finished route.
 
 ## CI
 
-CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of `59664da`
-(25 minutes, beside the ceded outline's route and a sign-off run), the last commit that changed
-a test, a project script or the Makefile; later commits change the top's marker stage, which
-CI does not run, records and documents. Before that it passed on clean clones of `cd7192a`
+CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of `bcde4d3`
+(24 minutes, beside the full outline's repair and re-root stages), which holds the shared
+stage procedures of `4c22dbf`, and on one of `345cfcd` (28 minutes, beside the partition's
+stages); later commits change only this README. Before that it passed on clean clones of
+`59664da` (25 minutes, beside the ceded outline's route and a sign-off run), `cd7192a`
 (beside the re-root stage's route), `f6896fd`,
 the last commit that changed a test, a project script or the Makefile (29 minutes, beside the
 partition's stages), and of `cdf3638` (34 minutes, beside the top's stages), each with the reset
