@@ -554,11 +554,63 @@ clock-tree stages gave B-RT-AI's and B-RT-AJ's figures, but their global
 routes did not: +8.6 ps of setup and -5.2 ps of hold against +9.7 and
 -5.2 ps (full), and +8.8 and -17.3 ps against +10.2 and -17.8 ps
 (ceded), each with no overflow. B-RT-AN and B-RT-AO are therefore new
-layouts, and neither is signed off. B-RT-AN's route stage left 24,482,
-5,854 and 5,491 markers after its three passes, and its repair stage ran;
-its re-root stage was running when this record was written. B-RT-AO's
-route waits for it, since two detailed routes side by side need about
-48 GB of the machine's 47.
+layouts. B-RT-AN's route stage left 24,482, 5,854 and 5,491 markers after
+its three passes. The build stopped with the session during its re-root
+stage, and make bank-gds resumed it at that stage on 2026-12-29 from
+14:45, with the same build folder and the stage inputs of 4c22dbf.
+B-RT-AN's stages after the global route are listed in the following
+table.
+
+=========================  =============================================
+Stage                      B-RT-AN (full)
+=========================  =============================================
+Repair                     -107.2 ps of setup and -13.7 ps of hold on
+                           the extraction; setup repaired to -71.0 ps,
+                           1,215 hold buffers; 1,516 cells changed;
+                           24,828, 6,326, 5,323, 886 ... 7 markers
+                           after 31 passes
+Re-root                    one root (_54529_, 515 loads, 54 buffers,
+                           87.4 um from the loads' median; 20 tree
+                           buffers) and one slew net (scan_mode, 12);
+                           -38.4 ps and +12.0 ps on placement estimates
+                           after setup repair and 49 hold buffers; 442
+                           cells changed; new global route with no
+                           overflow
+Detailed route             25,034, 6,452, 5,335, 784 ... 3, 2 markers;
+                           2 remained for the last 6 of 29 passes (1
+                           hour 17 minutes, 25.5 GB peak): an M2 short
+                           and M3 spacing to VSS at x = 17.6 to 17.7
+                           um, y = 144.7 to 145.4 um, at the input
+                           fence's east edge, as B-RT-AJ's two markers
+Slew list                  2 pins: tree_buffer_22/A and tree_buffer_20/A
+                           (1,084.5 and 1,059.0 ps against 320 ps)
+Marker stage, round 1      1 slew buffer: slew_buffer_028146 (BUFx12)
+                           at (161.136, 55.620) um on tree_net_26 for
+                           its 2 loads; load_slew22871, _53548_ and
+                           _53010_ moved east by 3.9 to 4.1 um from x =
+                           17.4 to 17.7 um; 13 nets routed again; 159,
+                           47, 22, 10, 8, 8 and 0 markers (22 minutes,
+                           23.9 GB peak); the round is kept
+Swap stage                 1 threshold swap
+Final stage                setup +12.7 ps at SS, TNS 0, hold +6.4 ps at
+                           FF; 46,652 cells, 6,318.9 um2, 11.8% SLVT
+=========================  =============================================
+
+signoff run signoff/dq_bank.toml --record -j 7 of B-RT-AN's final database
+(from 16:45 on 2026-12-29, 37 minutes, beside B-RT-AO's route) gave::
+
+   SIGNOFF PASS dq_bank-full: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +12.7 ps at SS and hold +5.8 ps at FF (the final stage's own
+report gives +6.4 ps), every slew within its limit, no router marker, the
+kit deck on 157 of the die's 782 windows with no violation, a static drop
+of 1.194% (signoff ir) and 6,341.7 um2 of cell area and 190.24 mW in its figures. The
+run wrote these figures to the full outline's row of runs/signoff.csv in
+place of B-RT-AM's.
+
+B-RT-AN's final stage ended at 16:43, and make bank-gds BANK_OUTLINE=ceded
+then continued B-RT-AO from its global route; two detailed routes side by
+side need about 48 GB of the machine's 47, so it waited for B-RT-AN's.
 
 Testbench
 =========

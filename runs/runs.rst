@@ -135,6 +135,11 @@ B-RT-AN   dq_bank     71dc29a      32     8_1_grt   +8.6         0         -5.2 
 B-RT-AO   dq_bank     71dc29a      32     place     -20.1        -213      -44.0     n/a       5749         n/a
 B-RT-AO   dq_bank     71dc29a      32     7_cts     -55.5        -3309     -7.5      n/a       6225         n/a
 B-RT-AO   dq_bank     71dc29a      32     8_1_grt   +8.8         0         -17.3     0         6245         n/a
+B-RT-AN   dq_bank     71dc29a      32     8_route   n/a          n/a       n/a       n/a       n/a          5,491 / not run
+B-RT-AN   dq_bank     71dc29a      32     8_2_eco   n/a          n/a       n/a       n/a       n/a          7 / not run
+B-RT-AN   dq_bank     71dc29a      32     reroot    n/a          n/a       n/a       0         n/a          2 / not run
+B-RT-AN   dq_bank     71dc29a      32     markers   n/a          n/a       n/a       n/a       n/a          0 / not run
+B-RT-AN   dq_bank     71dc29a      32     final     +12.7        0         +6.4      n/a       6319         0 / 0
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.

@@ -18,19 +18,19 @@ dq_bank-ceded,wire_length_um,464059
 dq_bank-full,bench_idle_latency_cycles,7
 dq_bank-full,bench_inserts_per_cluster_cycle,4
 dq_bank-full,bench_uops_in_per_cycle,8
-dq_bank-full,cell_area_um2,6345.14
+dq_bank-full,cell_area_um2,6341.73
 dq_bank-full,core_area_um2,68083.9
 dq_bank-full,die_area_um2,75331.2
 dq_bank-full,excepted_endpoints,394
 dq_bank-full,exceptions,18
-dq_bank-full,hold_slack_ns,0.006308
+dq_bank-full,hold_slack_ns,0.005794
 dq_bank-full,max_delays_ns,11.25
 dq_bank-full,period_ns,1.25
-dq_bank-full,power_mw,190.228
-dq_bank-full,setup_slack_ns,0.008701
+dq_bank-full,power_mw,190.235
+dq_bank-full,setup_slack_ns,0.012722
 dq_bank-full,synth_cells,38443
 dq_bank-full,timed_endpoints,26767
-dq_bank-full,wire_length_um,468073
+dq_bank-full,wire_length_um,468261
 dq_cluster,bench_cycles,4096
 dq_cluster,bench_inserts_per_cycle,3.995
 dq_cluster,cell_area_um2,3818.44

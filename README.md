@@ -53,8 +53,11 @@ B-RT-AJ's; it, flat timing, the target script and the scan shift did not run on 
 its machine was replaced (runs/reset_registers.rst, section 6). A build on a new machine makes
 new layouts, which need sign-off again: on the replacement machine the partition rebuilt to
 C-RT-M's figures and passed sign-off again (C-RT-O, SIGNOFF PASS, 28 passed), while the top's
-global routes came out unlike those of the signed-off runs, so its rebuilt layouts (B-RT-AN,
-B-RT-AO) are new and, not yet routed to their final stage, not signed off (section 7 there). Since `c3f706d` the scan pins of the chains of clusters
+global routes came out unlike those of the signed-off runs, so its rebuilt layouts are new
+(section 7 there). The full outline's rebuild, B-RT-AN, gave **SIGNOFF PASS dq_bank-full** (29
+passed, +12.7 ps of setup at SS, +5.8 ps of hold at FF), recorded with `--record` in place of
+B-RT-AM's row of runs/signoff.csv; the ceded outline's, B-RT-AO, is not yet routed to its final
+stage, and runs/signoff.csv still holds B-RT-AL's row for it. Since `c3f706d` the scan pins of the chains of clusters
 0 to 2 lie west of the partition column (doc/integration.rst, section 2), where release 1.0 has
 them under it. The tables in the release and target sections below are release 1.0's, made
 from the RTL of `ebe537f`, until a release of this RTL.
