@@ -608,6 +608,37 @@ of 1.194% (signoff ir) and 6,341.7 um2 of cell area and 190.24 mW in its figures
 run wrote these figures to the full outline's row of runs/signoff.csv in
 place of B-RT-AM's.
 
+The project's scripts then ran on B-RT-AN's final database, netlist and
+extraction (from 17:22, beside B-RT-AO's route and repair stages), each
+with exit status 0:
+
+=====================  =====================================================
+Script                 Result on B-RT-AN
+=====================  =====================================================
+make latency           7 cycles, first and last micro-op, in 6 trials
+LATENCY_REVISION=full
+make scan-sim          21 of 21 chains shift, 13,506 scan flops (partition
+                       alone: 4 of 4 chains, 2,121 scan flops)
+make flat-timing       func: setup +12.7 ps, crossings +65.8 ps; hold +5.8
+                       ps, crossings +15.6 ps; shift: setup +4,408.7 ps,
+                       hold +5.8 ps
+make targets           0 failed: SLVT 11.7% of the top and 6.5% of the
+                       block; static drop 1.194% VDD and 1.175% VSS on the
+                       top, 1.690% VDD and 1.648% VSS with the partition
+make reset-sweep       2,340 of 2,340 trials pass (19 minutes, 4 jobs):
+RESET_SWEEP_REVISION   46,652 cells with 101,150 arcs, pclk to apb_pready
+=full                  236 ps
+=====================  =====================================================
+
+In the sweep the CTRL write and the STATUS read complete normally when
+rst_n falls anywhere from 1,000 ps before P to 256 ps after it; around the
+edge 10 ns earlier they are refused when rst_n falls before 50 ps after
+that edge and complete normally when it falls later. The bridge transfer
+is dropped when presetn falls 480 ps or more before P and executed when it
+falls later, and dropped in the whole window around the edge 10 ns
+earlier. These are B-RT-AK's outcomes but for the bridge's bound (476 ps
+there).
+
 B-RT-AN's final stage ended at 16:43, and make bank-gds BANK_OUTLINE=ceded
 then continued B-RT-AO from its global route; two detailed routes side by
 side need about 48 GB of the machine's 47, so it waited for B-RT-AN's.
@@ -629,9 +660,10 @@ Not run
   not run on the ceded outline's signed-off layout (B-RT-AL); the sweep
   passed on B-RT-AJ, which differs from B-RT-AL in two buffers, two cells'
   places, eleven nets' routes and one threshold swap.
-* No release was made of the RTL of 71dc29a. Its layouts rebuilt from an
-  empty build folder (B-RT-AN, B-RT-AO) had not reached their final stage
-  when this record was written, and are not signed off.
+* No release was made of the RTL of 71dc29a. Of its layouts rebuilt from
+  an empty build folder, B-RT-AN (full) is signed off and recorded, and
+  B-RT-AO (ceded) had not reached its final stage when this record was
+  written.
 * Icarus applies no timing check, so metastability is not simulated; the
   sweep shows which branch each register takes, not whether it resolves.
 * One clock phase was swept (pclk 925 ps after a clk edge).

@@ -25,58 +25,54 @@ the sign-off figures (runs/signoff.csv).
 
 ## State of main
 
-**Main is not released. On its RTL the partition and both outlines of the top are signed off
-(SIGNOFF PASS), but the stage databases of those runs were lost with the machine that built
-them, so the release of this RTL is open.** The RTL has changed once since release 1.0: commit
-`71dc29a` gives each clock domain a reset register, because the asynchronous assert of the reset
-synchronizers reached registers that the reset does not clear through different logic, so that
-an APB access caught at a reset edge could complete with a split outcome and a bridge command
-could run twice (runs/reset_registers.rst, design review rows R5 to R7). The testbench, the
-documents and a reset sweep on the top's netlist with delays follow the new RTL: the sweep fails
-66 of 2,031 trials on the synthesized netlist of the RTL before the change and passes all of
-them on that of `71dc29a`.
+**Main is not released. On its RTL the partition (C-RT-O) and the full outline (B-RT-AN) are
+signed off from this machine's build folder (SIGNOFF PASS, recorded); the ceded outline was
+signed off as B-RT-AL, whose database was lost with the machine that built it, and its rebuild
+(B-RT-AO) is not yet routed to its final stage, so the release of this RTL is open.** The RTL
+has changed once since release 1.0: commit `71dc29a` gives each clock domain a reset register,
+because the asynchronous assert of the reset synchronizers reached registers that the reset does
+not clear through different logic, so that an APB access caught at a reset edge could complete
+with a split outcome and a bridge command could run twice (runs/reset_registers.rst, design
+review rows R5 to R7). The testbench, the documents and a reset sweep on the top's netlist with
+delays follow the new RTL: the sweep fails 66 of 2,031 trials on the synthesized netlist of the
+RTL before the change and passes all of them on that of `71dc29a`.
 
-Both outlines were routed with the re-root stage (`8_2_reroot`), which moves inverters that
-the placer left far from their loads and builds their trees, and those of nets over the slew
-limit, by the loads' positions, then the slew list (`8_2_slew`) and the marker stage
-(`8_2_markers`), which buffers the nets still over the slew limit and moves the cells at any
-router marker that is left, with the flow of `11bb493`. The full outline (B-RT-AM, whose layout
-is B-RT-AK's, since its route needed neither) gave **SIGNOFF PASS dq_bank-full** (29 passed)
-with +8.7 ps of setup at SS and +6.3 ps of hold at FF, and the ceded outline (B-RT-AL: two slew
-buffers and two moved cells on B-RT-AJ's route) **SIGNOFF PASS dq_bank-ceded** (29 passed) with
-+8.1 ps and +6.5 ps, both recorded with `--record` in runs/signoff.csv (commit `1500672`). The
-partition's RTL is unchanged; its stages, rebuilt from an empty folder at `71dc29a` (run
-C-RT-N), gave C-RT-M's figures and SIGNOFF PASS again (28 passed, and again under the release
-bars on 2026-12-29), but not C-RT-M's router passes, so its layout is a new one. The reset
-sweep on routed delays passed all 2,337 trials on the full outline's layout and all 2,331 on
-B-RT-AJ's; it, flat timing, the target script and the scan shift did not run on B-RT-AL before
-its machine was replaced (runs/reset_registers.rst, section 6). A build on a new machine makes
-new layouts, which need sign-off again: on the replacement machine the partition rebuilt to
-C-RT-M's figures and passed sign-off again (C-RT-O, SIGNOFF PASS, 28 passed), while the top's
-global routes came out unlike those of the signed-off runs, so its rebuilt layouts are new
-(section 7 there). The full outline's rebuild, B-RT-AN, gave **SIGNOFF PASS dq_bank-full** (29
-passed, +12.7 ps of setup at SS, +5.8 ps of hold at FF), recorded with `--record` in place of
-B-RT-AM's row of runs/signoff.csv; the ceded outline's, B-RT-AO, is not yet routed to its final
-stage, and runs/signoff.csv still holds B-RT-AL's row for it. Since `c3f706d` the scan pins of the chains of clusters
-0 to 2 lie west of the partition column (doc/integration.rst, section 2), where release 1.0 has
-them under it. The tables in the release and target sections below are release 1.0's, made
-from the RTL of `ebe537f`, until a release of this RTL.
+Both outlines are routed with the re-root stage (`8_2_reroot`), which moves inverters that the
+placer left far from their loads and builds their trees, and those of nets over the slew limit,
+by the loads' positions, then the slew list (`8_2_slew`) and the marker stage (`8_2_markers`),
+which buffers the nets still over the slew limit and moves the cells at any router marker that
+is left. A build on a new machine makes new layouts, which need sign-off again: on the machine
+that replaced the one of B-RT-AL and B-RT-AM on 2026-12-29, the partition rebuilt from an empty
+folder to C-RT-M's figures and passed sign-off again (C-RT-O, 28 passed), while the top's global
+routes came out unlike those of the signed-off runs (runs/reset_registers.rst, section 7). The
+full outline's rebuild, B-RT-AN (flow of `4c22dbf`: one slew buffer and three cells moved off
+the input fence's edge by the marker stage), gave **SIGNOFF PASS dq_bank-full** (29 passed), with
++12.7 ps of setup at SS and +5.8 ps of hold at FF, recorded with `--record` in place of B-RT-AM's
+row of runs/signoff.csv (commit `e9b14f7`); the latency, scan shift, flat timing, target script
+and reset sweep passed on it. The ceded
+outline's row there is still B-RT-AL's (flow of `11bb493`, recorded in `1500672`): SIGNOFF PASS
+dq_bank-ceded (29 passed), +8.1 ps and +6.5 ps. Its reset sweep, flat timing, target script and
+scan shift never ran on a signed-off ceded layout of this RTL; the sweep passed 2,331 of 2,331
+trials on B-RT-AJ, B-RT-AL's layout before its marker stage. Since `c3f706d` the scan pins of the
+chains of clusters 0 to 2 lie west of the partition column (doc/integration.rst, section 2), where
+release 1.0 has them under it. The tables in the release and target sections below are release
+1.0's, made from the RTL of `ebe537f`, until a release of this RTL.
 
-Both outlines on main's RTL (flow of `11bb493`; sign-off recorded in runs/signoff.csv; the
-scripts of the full outline ran on B-RT-AK's databases, whose layout B-RT-AM keeps):
+Both outlines on main's RTL (sign-off recorded in runs/signoff.csv; the full outline's scripts
+ran on B-RT-AN's final database, netlist and extraction, runs/reset_registers.rst, section 7):
 
-| Figure | Full outline (B-RT-AM) | Ceded outline (B-RT-AL) | Source |
+| Figure | Full outline (B-RT-AN) | Ceded outline (B-RT-AL) | Source |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) | signoff run --record |
-| Setup, func, SS / hold, FF | +8.7 ps / +6.3 ps | +8.1 ps / +6.5 ps | signoff slack |
-| Flat timing, crossings | +63.7 ps setup, +17.2 ps hold (B-RT-AK) | not run | `make flat-timing` |
-| Static IR drop, top / with the partition | 1.194% / 1.690% VDD, 1.169% / 1.641% VSS (B-RT-AK) | not run | `make targets` |
-| SLVT share | 11.6% of the top, 6.5% of the block (B-RT-AK) | not run (12.2% in the final stage's report) | `make targets` |
+| Setup, func, SS / hold, FF | +12.7 ps / +5.8 ps | +8.1 ps / +6.5 ps | signoff slack |
+| Flat timing, crossings | +65.8 ps setup, +15.6 ps hold | not run | `make flat-timing` |
+| Static IR drop, top / with the partition | 1.194% / 1.690% VDD, 1.175% / 1.648% VSS | not run | `make targets` |
+| SLVT share | 11.7% of the top, 6.5% of the block | not run (12.2% in the final stage's report) | `make targets` |
 | Idle latency | 7 cycles | 7 cycles | `make latency` |
-| Pins against the full outline | reference | equal (518 west, 1,264 east, 44 south, 85 north) | `make bank-compare-pins` |
-| Scan chains | 21 of 21 shift, 13,506 scan flops (B-RT-AK) | not run | `make scan-sim` |
-| Reset sweep, routed delays | 2,337 of 2,337 trials pass (B-RT-AK) | not run (B-RT-AJ: 2,331 of 2,331) | `make reset-sweep` |
-| Cell area, power | 6,345.1 um2, 190.2 mW | 6,336.1 um2, 190.5 mW | signoff figures |
+| Pins against the full outline | reference | equal to B-RT-AM's (518 west, 1,264 east, 44 south, 85 north) | `make bank-compare-pins` |
+| Scan chains | 21 of 21 shift, 13,506 scan flops | not run | `make scan-sim` |
+| Reset sweep, routed delays | 2,340 of 2,340 trials pass | not run (B-RT-AJ: 2,331 of 2,331) | `make reset-sweep` |
+| Cell area, power | 6,341.7 um2, 190.2 mW | 6,336.1 um2, 190.5 mW | signoff figures |
 
 ## Release 1.0
 
@@ -148,24 +144,25 @@ and in CI; the four-state check; SDC of both levels in func and shift mode; the 
 levels from synthesis to GDS and views as scripted stages with content stamps, and the ceded
 outline's build from the full outline's netlist and partition files; sign-off of the partition
 and both outlines with SIGNOFF PASS, recorded and repeated under the release bars, and of
-both outlines again on the reset-register RTL (B-RT-AM, B-RT-AL, recorded); the hand-off
+both outlines again on the reset-register RTL (B-RT-AM, B-RT-AL, recorded), and of the full
+outline's rebuild on a replaced machine (B-RT-AN, recorded); the hand-off
 views of all three levels (`make views`); the idle latency on both outlines' final netlists;
 the project's scripts (scan shift, flat timing, targets, pin comparison, model check, model
 calibration, latency, sizing, reset sweep), each seen to fail on a bad input; release 1.0; CI.
 
 Open (the items named by a pending row stand on signoff/pending with their figures):
 
-- A release of the RTL of `71dc29a`. The databases that were signed off (B-RT-AM, B-RT-AL and
-  the partition's C-RT-N) were lost with the machine that built them, so a release means building
-  the three levels again from an empty folder (`make signoff`), signing off the new layouts,
-  recording them and running the release bars on them. The partition is rebuilt and signed off
-  (C-RT-O); the full outline's rebuild (B-RT-AN) had reached its re-root stage and the ceded
-  outline's (B-RT-AO) its global route when this state was written. The ceded outline's reset sweep, flat
-  timing, target script and scan shift have not run on a signed-off layout of this RTL.
+- A release of the RTL of `71dc29a`. The databases of B-RT-AM, B-RT-AL and the partition's
+  C-RT-N were lost with the machine that built them, so a release means building the levels
+  again, signing off the new layouts, recording them and running the release bars on them. The
+  partition (C-RT-O) and the full outline (B-RT-AN) are rebuilt, signed off and recorded; the
+  ceded outline's rebuild (B-RT-AO) had reached its repair stage when this state was written.
+  The ceded outline's reset sweep, flat timing, target script and scan shift have not run on a
+  signed-off layout of this RTL.
 - Since `4c22dbf` the repair, re-root, slew and marker stages share their legalization, wire
-  removal, slew list and pin location in flow/common/eco.tcl. That changes the content stamps of
-  those stages, so the signed-off layouts above were made by the flow of `11bb493`, and a build
-  of main runs the stages with the shared procedures.
+  removal, slew list and pin location in flow/common/eco.tcl. B-RT-AN and B-RT-AO run those
+  stages with the shared procedures; B-RT-AL (the ceded row of runs/signoff.csv) was made by
+  the flow of `11bb493`.
 - model_check: the partition's timing models that the top reads are up to 37.2 ps optimistic
   against its flat timing, and the top's own models inherit that at the credit-return inputs
   and insert outputs (doc/integration.rst, Known limitations). `make model-calibrate` gives
