@@ -639,6 +639,19 @@ falls later, and dropped in the whole window around the edge 10 ns
 earlier. These are B-RT-AK's outcomes but for the bridge's bound (476 ps
 there).
 
+Under the release bars, ahead of a release, signoff run
+signoff/dq_cluster.toml --release -j 3 of C-RT-O (from 17:37, 26 minutes)
+and signoff run signoff/dq_bank.toml --release -j 5 of B-RT-AN (from
+18:04, 49 minutes, at commit a046eab, beside B-RT-AO's repair stage and a
+CI run) gave::
+
+   SIGNOFF PASS dq_cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dq_bank-full: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with their record checks passed (16 of 16 and 18 of 18 figures of
+runs/signoff.csv). The GDS files read have sha256 sums beginning
+15ee6d49b1dd3cfb (partition) and 6c706f890edb411d (full outline).
+
 B-RT-AN's final stage ended at 16:43, and make bank-gds BANK_OUTLINE=ceded
 then continued B-RT-AO from its global route; two detailed routes side by
 side need about 48 GB of the machine's 47, so it waited for B-RT-AN's.

@@ -49,7 +49,8 @@ full outline's rebuild, B-RT-AN (flow of `4c22dbf`: one slew buffer and three ce
 the input fence's edge by the marker stage), gave **SIGNOFF PASS dq_bank-full** (29 passed), with
 +12.7 ps of setup at SS and +5.8 ps of hold at FF, recorded with `--record` in place of B-RT-AM's
 row of runs/signoff.csv (commit `e9b14f7`); the latency, scan shift, flat timing, target script
-and reset sweep passed on it. The ceded
+and reset sweep passed on it, and under the release bars (`--release`) both it and the partition
+gave SIGNOFF PASS again (30 and 28 passed). The ceded
 outline's row there is still B-RT-AL's (flow of `11bb493`, recorded in `1500672`): SIGNOFF PASS
 dq_bank-ceded (29 passed), +8.1 ps and +6.5 ps. Its reset sweep, flat timing, target script and
 scan shift never ran on a signed-off ceded layout of this RTL; the sweep passed 2,331 of 2,331
@@ -196,7 +197,9 @@ on the finished route.
 
 ## CI
 
-CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of `bcde4d3`
+CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of `a046eab`
+(30 minutes, beside the ceded outline's repair stage and a sign-off run); later commits change
+only records and this README. Before that it passed on a clean clone of `bcde4d3`
 (24 minutes, beside the full outline's repair and re-root stages), which holds the shared
 stage procedures of `4c22dbf`, and on one of `345cfcd` (28 minutes, beside the partition's
 stages); later commits change only this README. Before that it passed on clean clones of
