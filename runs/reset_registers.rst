@@ -650,11 +650,23 @@ CI run) gave::
 
 with their record checks passed (16 of 16 and 18 of 18 figures of
 runs/signoff.csv). The GDS files read have sha256 sums beginning
-15ee6d49b1dd3cfb (partition) and 6c706f890edb411d (full outline).
+15ee6d49b1dd3cfb (partition) and 6c706f890edb411d (full outline). make
+model-check on C-RT-O's views (19:03) exited 2 with release 1.0's figures:
+2,251 of 2,580 figures beyond 5 ps, worst 37.2 ps (pending row
+model_check).
 
 B-RT-AN's final stage ended at 16:43, and make bank-gds BANK_OUTLINE=ceded
 then continued B-RT-AO from its global route; two detailed routes side by
 side need about 48 GB of the machine's 47, so it waited for B-RT-AN's.
+B-RT-AO's route stage left 24,338, 6,207 and 5,434 markers after its three
+passes. Its repair stage read -87.6 ps of setup and -20.0 ps of hold on
+the extraction, repaired setup to -39.0 ps, added 871 hold buffers (1,147
+cells changed) and left 8 markers after 29 passes (1 hour 27 minutes,
+25.0 GB peak). Its re-root stage found B-RT-AJ's root (_54529_, 516 loads,
+73 buffers, 88.5 um from the loads' median; 20 tree buffers) and slew net
+(scan_mode, 13), reached -46.1 ps and +12.0 ps on placement estimates with
+469 cells changed, and made a new global route with no overflow; its
+detailed route was running when this record was written.
 
 Testbench
 =========
@@ -675,8 +687,8 @@ Not run
   places, eleven nets' routes and one threshold swap.
 * No release was made of the RTL of 71dc29a. Of its layouts rebuilt from
   an empty build folder, B-RT-AN (full) is signed off and recorded, and
-  B-RT-AO (ceded) had not reached its final stage when this record was
-  written.
+  B-RT-AO (ceded) was in its re-root stage's detailed route when this
+  record was written, and is not signed off.
 * Icarus applies no timing check, so metastability is not simulated; the
   sweep shows which branch each register takes, not whether it resolves.
 * One clock phase was swept (pclk 925 ps after a clk edge).

@@ -157,7 +157,8 @@ Open (the items named by a pending row stand on signoff/pending with their figur
   C-RT-N were lost with the machine that built them, so a release means building the levels
   again, signing off the new layouts, recording them and running the release bars on them. The
   partition (C-RT-O) and the full outline (B-RT-AN) are rebuilt, signed off and recorded; the
-  ceded outline's rebuild (B-RT-AO) had reached its repair stage when this state was written.
+  ceded outline's rebuild (B-RT-AO) was in its re-root stage's detailed route when this state
+  was written.
   The ceded outline's reset sweep, flat timing, target script and scan shift have not run on a
   signed-off layout of this RTL.
 - Since `4c22dbf` the repair, re-root, slew and marker stages share their legalization, wire
