@@ -665,8 +665,74 @@ cells changed) and left 8 markers after 29 passes (1 hour 27 minutes,
 25.0 GB peak). Its re-root stage found B-RT-AJ's root (_54529_, 516 loads,
 73 buffers, 88.5 um from the loads' median; 20 tree buffers) and slew net
 (scan_mode, 13), reached -46.1 ps and +12.0 ps on placement estimates with
-469 cells changed, and made a new global route with no overflow; its
-detailed route was running when this record was written.
+469 cells changed, and made a new global route with no overflow. Its later
+stages are listed in the following table.
+
+=========================  =============================================
+Stage                      B-RT-AO (ceded)
+=========================  =============================================
+Detailed route             24,258, 6,111, 5,247, 724 ... 3, 2 markers
+                           after 31 passes (1 hour 21 minutes, 25.3 GB
+                           peak): M3 spacing to VSS at x = 17.6 um, y =
+                           159.8 and 165.2 um, at the input fence's east
+                           edge
+Slew list                  7 pins: tree_buffer_22/A, tree_buffer_20/A,
+                           _59325_/A1, _61577_/A1, _60461_/A1,
+                           macro_write24891/A, hold25519/Y
+Marker stage, round 1      2 slew buffers: slew_buffer_028292 (BUFx12)
+                           at (161.136, 55.620) um on tree_net_26 for
+                           its 2 loads, and slew_buffer_028293 (BUFx4f)
+                           at (44.118, 120.150) um on net25519 for its 4
+                           loads; _67935_ moved from (17.334, 160.110)
+                           to (15.822, 158.760) um; 9 nets routed again;
+                           107, 30, 19, 11, 11, 1, 1 and 0 markers (25
+                           minutes, 23.9 GB peak); the round is kept
+Swap stage                 no threshold swap
+Final stage                setup +12.3 ps at SS, TNS 0, hold +3.6 ps at
+                           FF; 46,612 cells, 6,323.7 um2, 12.2% SLVT
+=========================  =============================================
+
+B-RT-AO's final stage ended at 21:05. make bank-compare-pins found every
+pin of B-RT-AO equal to B-RT-AN's (518 west, 1,264 east, 44 south and 85
+north), make latency LATENCY_REVISION=ceded gave 7 cycles, and make
+scan-sim on B-RT-AO's final database shifted all 21 chains (13,506 scan flops).
+
+signoff run signoff/dq_bank.toml -D outline=ceded --record -j 10 of
+B-RT-AO's final database (from 21:07, 29 minutes, beside the ceded
+outline's scripts) gave::
+
+   SIGNOFF PASS dq_bank-ceded: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +12.3 ps at SS and hold +3.6 ps at FF, every slew within its
+limit, no router marker, the kit deck on 143 of the die's 714 windows with
+no violation, a static IR drop of 1.251% (signoff ir) and 6,346.5 um2 of
+cell area and 190.50 mW in its figures. The run wrote these figures to the
+ceded outline's row of runs/signoff.csv in place of B-RT-AL's.
+
+The ceded outline's other scripts ran on B-RT-AO's final database, netlist
+and extraction, each with exit status 0:
+
+=====================  =====================================================
+Script                 Result on B-RT-AO
+=====================  =====================================================
+make flat-timing       func: setup +12.3 ps, crossings +52.9 ps; hold +3.6
+                       ps, crossings +16.1 ps; shift: setup +4,439.1 ps,
+                       hold +3.6 ps
+make targets           0 failed: SLVT 12.1% of the top and 6.6% of the
+                       block; static drop 1.198% VDD and 1.251% VSS on the
+                       top, 1.693% VDD and 1.724% VSS with the partition
+make reset-sweep       2,331 of 2,331 trials pass (26 minutes, 4 jobs):
+RESET_SWEEP_REVISION   46,612 cells with 101,115 arcs, pclk to apb_pready
+=ceded                 230 ps
+=====================  =====================================================
+
+In the sweep the CTRL write and the STATUS read complete normally when
+rst_n falls anywhere from 1,000 ps before P to 250 ps after it; around the
+edge 10 ns earlier they are refused when rst_n falls before 70 ps after
+that edge and complete normally when it falls later. The bridge transfer
+is dropped when presetn falls 440 ps or more before P and executed when it
+falls later, and dropped in the whole window around the edge 10 ns
+earlier.
 
 Testbench
 =========
@@ -682,13 +748,12 @@ Not run
 =======
 
 * The reset sweep, make flat-timing, make targets and make scan-sim were
-  not run on the ceded outline's signed-off layout (B-RT-AL); the sweep
-  passed on B-RT-AJ, which differs from B-RT-AL in two buffers, two cells'
-  places, eleven nets' routes and one threshold swap.
-* No release was made of the RTL of 71dc29a. Of its layouts rebuilt from
-  an empty build folder, B-RT-AN (full) is signed off and recorded, and
-  B-RT-AO (ceded) was in its re-root stage's detailed route when this
-  record was written, and is not signed off.
+  not run on B-RT-AL, the ceded outline's layout signed off before the
+  machine was replaced; they ran on its rebuild, B-RT-AO.
+* No release was made of the RTL of 71dc29a. Its layouts rebuilt from an
+  empty build folder, B-RT-AN (full) and B-RT-AO (ceded), are signed off
+  and recorded, and the partition and B-RT-AN passed the release bars;
+  B-RT-AO's run under the release bars and make views were not run.
 * Icarus applies no timing check, so metastability is not simulated; the
   sweep shows which branch each register takes, not whether it resolves.
 * One clock phase was swept (pclk 925 ps after a clk edge).

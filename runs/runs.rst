@@ -142,6 +142,9 @@ B-RT-AN   dq_bank     71dc29a      32     markers   n/a          n/a       n/a  
 B-RT-AN   dq_bank     71dc29a      32     final     +12.7        0         +6.4      n/a       6319         0 / 0
 B-RT-AO   dq_bank     71dc29a      32     8_route   n/a          n/a       n/a       n/a       n/a          5,434 / not run
 B-RT-AO   dq_bank     71dc29a      32     8_2_eco   n/a          n/a       n/a       n/a       n/a          8 / not run
+B-RT-AO   dq_bank     71dc29a      32     reroot    n/a          n/a       n/a       0         n/a          2 / not run
+B-RT-AO   dq_bank     71dc29a      32     markers   n/a          n/a       n/a       n/a       n/a          0 / not run
+B-RT-AO   dq_bank     71dc29a      32     final     +12.3        0         +3.6      n/a       6324         0 / 0
 ========  ==========  ===========  =====  ========  ===========  ========  ========  ========  ===========  ==============
 
 The records that follow explain the runs that decided something.

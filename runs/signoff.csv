@@ -2,19 +2,19 @@ name,figure,value
 dq_bank-ceded,bench_idle_latency_cycles,7
 dq_bank-ceded,bench_inserts_per_cluster_cycle,4
 dq_bank-ceded,bench_uops_in_per_cycle,8
-dq_bank-ceded,cell_area_um2,6336.05
+dq_bank-ceded,cell_area_um2,6346.47
 dq_bank-ceded,core_area_um2,68083.9
 dq_bank-ceded,die_area_um2,69304.7
 dq_bank-ceded,excepted_endpoints,394
 dq_bank-ceded,exceptions,18
-dq_bank-ceded,hold_slack_ns,0.006451
+dq_bank-ceded,hold_slack_ns,0.003648
 dq_bank-ceded,max_delays_ns,11.25
 dq_bank-ceded,period_ns,1.25
-dq_bank-ceded,power_mw,190.485
-dq_bank-ceded,setup_slack_ns,0.008149
+dq_bank-ceded,power_mw,190.495
+dq_bank-ceded,setup_slack_ns,0.012326
 dq_bank-ceded,synth_cells,38443
 dq_bank-ceded,timed_endpoints,26767
-dq_bank-ceded,wire_length_um,464059
+dq_bank-ceded,wire_length_um,464486
 dq_bank-full,bench_idle_latency_cycles,7
 dq_bank-full,bench_inserts_per_cluster_cycle,4
 dq_bank-full,bench_uops_in_per_cycle,8

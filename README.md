@@ -25,11 +25,9 @@ the sign-off figures (runs/signoff.csv).
 
 ## State of main
 
-**Main is not released. On its RTL the partition (C-RT-O) and the full outline (B-RT-AN) are
-signed off from this machine's build folder (SIGNOFF PASS, recorded); the ceded outline was
-signed off as B-RT-AL, whose database was lost with the machine that built it, and its rebuild
-(B-RT-AO) is not yet routed to its final stage, so the release of this RTL is open.** The RTL
-has changed once since release 1.0: commit `71dc29a` gives each clock domain a reset register,
+**Main is not released. On its RTL the partition (C-RT-O) and both outlines of the top (B-RT-AN,
+B-RT-AO) are signed off from this machine's build folder (SIGNOFF PASS, recorded in
+runs/signoff.csv); the release of this RTL is open.** The RTL has changed once since release 1.0: commit `71dc29a` gives each clock domain a reset register,
 because the asynchronous assert of the reset synchronizers reached registers that the reset does
 not clear through different logic, so that an APB access caught at a reset edge could complete
 with a split outcome and a bridge command could run twice (runs/reset_registers.rst, design
@@ -50,30 +48,30 @@ the input fence's edge by the marker stage), gave **SIGNOFF PASS dq_bank-full** 
 +12.7 ps of setup at SS and +5.8 ps of hold at FF, recorded with `--record` in place of B-RT-AM's
 row of runs/signoff.csv (commit `e9b14f7`); the latency, scan shift, flat timing, target script
 and reset sweep passed on it, and under the release bars (`--release`) both it and the partition
-gave SIGNOFF PASS again (30 and 28 passed). The ceded
-outline's row there is still B-RT-AL's (flow of `11bb493`, recorded in `1500672`): SIGNOFF PASS
-dq_bank-ceded (29 passed), +8.1 ps and +6.5 ps. Its reset sweep, flat timing, target script and
-scan shift never ran on a signed-off ceded layout of this RTL; the sweep passed 2,331 of 2,331
-trials on B-RT-AJ, B-RT-AL's layout before its marker stage. Since `c3f706d` the scan pins of the
-chains of clusters 0 to 2 lie west of the partition column (doc/integration.rst, section 2), where
+gave SIGNOFF PASS again (30 and 28 passed). The ceded outline's rebuild, B-RT-AO (two slew
+buffers and one moved cell), gave **SIGNOFF PASS dq_bank-ceded** (29 passed), with +12.3 ps of
+setup at SS and +3.6 ps of hold at FF, recorded in place of B-RT-AL's row of runs/signoff.csv;
+the pin comparison, latency, scan shift, flat timing, target script and reset sweep passed on
+it. Its run under the release bars, the views and the release record are not made. Since
+`c3f706d` the scan pins of the chains of clusters 0 to 2 lie west of the partition column (doc/integration.rst, section 2), where
 release 1.0 has them under it. The tables in the release and target sections below are release
 1.0's, made from the RTL of `ebe537f`, until a release of this RTL.
 
-Both outlines on main's RTL (sign-off recorded in runs/signoff.csv; the full outline's scripts
-ran on B-RT-AN's final database, netlist and extraction, runs/reset_registers.rst, section 7):
+Both outlines on main's RTL (sign-off recorded in runs/signoff.csv; the scripts ran on each
+outline's final database, netlist and extraction, runs/reset_registers.rst, section 7):
 
-| Figure | Full outline (B-RT-AN) | Ceded outline (B-RT-AL) | Source |
+| Figure | Full outline (B-RT-AN) | Ceded outline (B-RT-AO) | Source |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) | signoff run --record |
-| Setup, func, SS / hold, FF | +12.7 ps / +5.8 ps | +8.1 ps / +6.5 ps | signoff slack |
-| Flat timing, crossings | +65.8 ps setup, +15.6 ps hold | not run | `make flat-timing` |
-| Static IR drop, top / with the partition | 1.194% / 1.690% VDD, 1.175% / 1.648% VSS | not run | `make targets` |
-| SLVT share | 11.7% of the top, 6.5% of the block | not run (12.2% in the final stage's report) | `make targets` |
+| Setup, func, SS / hold, FF | +12.7 ps / +5.8 ps | +12.3 ps / +3.6 ps | signoff slack |
+| Flat timing, crossings | +65.8 ps setup, +15.6 ps hold | +52.9 ps setup, +16.1 ps hold | `make flat-timing` |
+| Static IR drop, top / with the partition | 1.194% / 1.690% VDD, 1.175% / 1.648% VSS | 1.198% / 1.693% VDD, 1.251% / 1.724% VSS | `make targets` |
+| SLVT share | 11.7% of the top, 6.5% of the block | 12.1% of the top, 6.6% of the block | `make targets` |
 | Idle latency | 7 cycles | 7 cycles | `make latency` |
-| Pins against the full outline | reference | equal to B-RT-AM's (518 west, 1,264 east, 44 south, 85 north) | `make bank-compare-pins` |
-| Scan chains | 21 of 21 shift, 13,506 scan flops | not run | `make scan-sim` |
-| Reset sweep, routed delays | 2,340 of 2,340 trials pass | not run (B-RT-AJ: 2,331 of 2,331) | `make reset-sweep` |
-| Cell area, power | 6,341.7 um2, 190.2 mW | 6,336.1 um2, 190.5 mW | signoff figures |
+| Pins against the full outline | reference | equal (518 west, 1,264 east, 44 south, 85 north) | `make bank-compare-pins` |
+| Scan chains | 21 of 21 shift, 13,506 scan flops | 21 of 21 shift, 13,506 scan flops | `make scan-sim` |
+| Reset sweep, routed delays | 2,340 of 2,340 trials pass | 2,331 of 2,331 trials pass | `make reset-sweep` |
+| Cell area, power | 6,341.7 um2, 190.2 mW | 6,346.5 um2, 190.5 mW | signoff figures |
 
 ## Release 1.0
 
@@ -146,7 +144,7 @@ levels from synthesis to GDS and views as scripted stages with content stamps, a
 outline's build from the full outline's netlist and partition files; sign-off of the partition
 and both outlines with SIGNOFF PASS, recorded and repeated under the release bars, and of
 both outlines again on the reset-register RTL (B-RT-AM, B-RT-AL, recorded), and of the full
-outline's rebuild on a replaced machine (B-RT-AN, recorded); the hand-off
+outline's and the ceded outline's rebuilds on a replaced machine (B-RT-AN, B-RT-AO, recorded); the hand-off
 views of all three levels (`make views`); the idle latency on both outlines' final netlists;
 the project's scripts (scan shift, flat timing, targets, pin comparison, model check, model
 calibration, latency, sizing, reset sweep), each seen to fail on a bad input; release 1.0; CI.
@@ -156,15 +154,12 @@ Open (the items named by a pending row stand on signoff/pending with their figur
 - A release of the RTL of `71dc29a`. The databases of B-RT-AM, B-RT-AL and the partition's
   C-RT-N were lost with the machine that built them, so a release means building the levels
   again, signing off the new layouts, recording them and running the release bars on them. The
-  partition (C-RT-O) and the full outline (B-RT-AN) are rebuilt, signed off and recorded; the
-  ceded outline's rebuild (B-RT-AO) was in its re-root stage's detailed route when this state
-  was written.
-  The ceded outline's reset sweep, flat timing, target script and scan shift have not run on a
-  signed-off layout of this RTL.
+  partition (C-RT-O) and both outlines (B-RT-AN, B-RT-AO) are rebuilt, signed off and recorded,
+  and the partition and the full outline passed the release bars; the ceded outline's release-bar
+  run, the views and the release record are not made.
 - Since `4c22dbf` the repair, re-root, slew and marker stages share their legalization, wire
-  removal, slew list and pin location in flow/common/eco.tcl. B-RT-AN and B-RT-AO run those
-  stages with the shared procedures; B-RT-AL (the ceded row of runs/signoff.csv) was made by
-  the flow of `11bb493`.
+  removal, slew list and pin location in flow/common/eco.tcl. B-RT-AN and B-RT-AO ran those
+  stages with the shared procedures.
 - model_check: the partition's timing models that the top reads are up to 37.2 ps optimistic
   against its flat timing, and the top's own models inherit that at the credit-return inputs
   and insert outputs (doc/integration.rst, Known limitations). `make model-calibrate` gives
